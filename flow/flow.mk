@@ -89,15 +89,16 @@ SLICE_VIEW_SOURCE ?= final
 SLICE_VIEW_ODB := $(SLICE_WORK)/$(patsubst checked,placed,$(SLICE_VIEW_SOURCE:placed=checked)).odb
 SLICE_VIEW_DONE := $(SLICE_WORK)/$(SLICE_VIEW_SOURCE:placed=checked).done
 SLICE_VIEW_PARASITICS := $(if $(filter final,$(SLICE_VIEW_SOURCE)),extract,placement)
+SLICE_VIEW_CLOCKS := $(if $(filter placed,$(SLICE_VIEW_SOURCE)),ideal,propagated)
 SLICE_ABSTRACT_STAMP = $(call stamp,$(SLICE_WORK)/stamps/abstract,,\
-  flow/scripts/abstract.tcl)
+  flow/scripts/abstract.tcl flow/scripts/rcx.tcl)
 SLICE_CTS_STAMP = $(call stamp,$(SLICE_WORK)/stamps/cts,,\
   flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/stage_slack.tcl flow/scripts/repair_modes.tcl \
-  flow/scripts/cts_report.tcl \
   $(SLICE_CONFIG):'$(CTS_SETTINGS)')
 SLICE_ROUTE_STAMP = $(call stamp,$(SLICE_WORK)/stamps/route,,\
   flow/scripts/grt_report.tcl flow/scripts/grt_repair.tcl $(SLICE_CONFIG):'$(ROUTE_SETTINGS)')
-SLICE_ECO_STAMP = $(call stamp,$(SLICE_WORK)/stamps/eco,$(ECO_REPAIR),flow/scripts/eco.tcl flow/scripts/stage_slack.tcl)
+SLICE_ECO_STAMP = $(call stamp,$(SLICE_WORK)/stamps/eco,$(ECO_REPAIR),flow/scripts/eco.tcl flow/scripts/stage_slack.tcl \
+  flow/scripts/rcx.tcl)
 SLICE_FINAL_STAMP = $(call stamp,$(SLICE_WORK)/stamps/final,,\
   $(SLICE_CONFIG):'$(FINAL_SETTINGS)')
 
@@ -150,7 +151,8 @@ $(SLICE_WORK)/abstract.done: $(SLICE_VIEW_DONE) $(SLICE_ABSTRACT_STAMP)
 	grep -v set_driving_cell $(SLICE_WORK)/placed.sdc > $(SLICE_WORK)/abstract/vtc_slice.sdc
 	for corner in slow typical fast; do \
 	  $(SLICE_ORFS) ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(SLICE_WORK)/abstract \
-	    ABSTRACT_ODB=$(SLICE_VIEW_ODB) ABSTRACT_PARASITICS=$(SLICE_VIEW_PARASITICS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl \
+	    ABSTRACT_ODB=$(SLICE_VIEW_ODB) ABSTRACT_PARASITICS=$(SLICE_VIEW_PARASITICS) \
+	    ABSTRACT_CLOCKS=$(SLICE_VIEW_CLOCKS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl \
 	    > $(SLICE_WORK)/abstract/$$corner.log 2>&1 || exit 1; \
 	done
 	touch $@
@@ -267,11 +269,12 @@ $(TOP_WORK)/checked.done: $(TOP_WORK)/place.done $(TOP_CHECK_STAMP)
 
 TOP_CTS_STAMP = $(call stamp,$(TOP_WORK)/stamps/cts,,\
   flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/stage_slack.tcl flow/scripts/repair_modes.tcl \
-  flow/scripts/cts_report.tcl \
+  flow/scripts/repair_bounded.tcl flow/scripts/cts_slices.tcl \
   $(TOP_CONFIG):'$(CTS_SETTINGS)')
 TOP_ROUTE_STAMP = $(call stamp,$(TOP_WORK)/stamps/route,,\
   flow/scripts/grt_report.tcl flow/scripts/grt_repair.tcl $(TOP_CONFIG):'$(ROUTE_SETTINGS)')
-TOP_ECO_STAMP = $(call stamp,$(TOP_WORK)/stamps/eco,$(ECO_REPAIR),flow/scripts/eco.tcl flow/scripts/stage_slack.tcl)
+TOP_ECO_STAMP = $(call stamp,$(TOP_WORK)/stamps/eco,$(ECO_REPAIR),flow/scripts/eco.tcl flow/scripts/stage_slack.tcl \
+  flow/scripts/rcx.tcl)
 TOP_FINAL_STAMP = $(call stamp,$(TOP_WORK)/stamps/final,,\
   flow/scripts/final_rc.tcl $(TOP_CONFIG):'$(FINAL_SETTINGS)')
 
@@ -324,12 +327,13 @@ handoff: $(SLICE_WORK)/abstract.done $(TOP_WORK)/final.done
 	mkdir -p $(HANDOFF)/vtc_slice $(HANDOFF)/vtc_top/abstract
 	cp $(SLICE_WORK)/final.gds $(HANDOFF)/vtc_slice/vtc_slice.gds
 	cp $(SLICE_WORK)/abstract/vtc_slice.lef $(SLICE_WORK)/abstract/vtc_slice_*.lib \
-	  $(SLICE_WORK)/abstract/vtc_slice.v $(SLICE_WORK)/abstract/vtc_slice.spef $(HANDOFF)/vtc_slice/
+	  $(SLICE_WORK)/abstract/vtc_slice.v $(SLICE_WORK)/abstract/vtc_slice.spef \
+	  $(SLICE_WORK)/abstract/vtc_slice_*.insertion $(HANDOFF)/vtc_slice/
 	cp sdc/vtc_slice_common.sdc sdc/vtc_slice_func.sdc sdc/vtc_slice_scan_shift.sdc $(HANDOFF)/vtc_slice/
 	grep -v set_driving_cell $(TOP_RESULTS)/6_final.sdc > $(HANDOFF)/vtc_top/abstract/vtc_top.sdc
 	for corner in slow typical fast; do \
 	  $(TOP_ORFS) ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(HANDOFF)/vtc_top/abstract \
-	    ABSTRACT_ODB=$(TOP_WORK)/final.odb ABSTRACT_PARASITICS=extract run RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl \
+	    ABSTRACT_ODB=$(TOP_WORK)/final.odb ABSTRACT_PARASITICS=extract ABSTRACT_CLOCKS=propagated run RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl \
 	    > $(HANDOFF)/vtc_top/abstract/$$corner.log 2>&1 || exit 1; \
 	done
 	cp $(TOP_WORK)/final.gds $(HANDOFF)/vtc_top/vtc_top.gds

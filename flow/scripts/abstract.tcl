@@ -12,10 +12,30 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_sdc $dir/$design.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Once the level has its clock tree, the arcs must carry the tree's insertion
+# delay. With ideal clocks the top saw the slice's registers clocked at its
+# clock pin, 259 ps early at the slow corner.
+if { $::env(ABSTRACT_CLOCKS) == "propagated" } {
+  set_propagated_clock [all_clocks]
+}
 if { $::env(ABSTRACT_PARASITICS) == "extract" } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  source [file join [file dirname [info script]] rcx.tcl]
+  extract_for_timing $dir/$design.spef
 } else {
   estimate_parasitics -placement
+}
+
+# The top balances its tree against the mean insertion delay of the level's
+# registers, which the views' clock tree path arcs, shortest and longest
+# only, don't give.
+if { $::env(ABSTRACT_CLOCKS) == "propagated" } {
+  source /opt/signoff/sdc.tcl
+  set insertion [open $dir/${design}_$corner.insertion w]
+  dict for {scene time} [lindex [::clock_arrival::measure clk] 2] {
+    puts $insertion [format "%.2f" [expr { $time * 1e12 }]]
+  }
+  close $insertion
 }
 
 # write_timing_model folds source latency into the arcs
@@ -25,8 +45,5 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $dir/${des
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $dir/$design.lef
   write_verilog $dir/$design.v
-  if { $::env(ABSTRACT_PARASITICS) == "extract" } {
-    write_spef $dir/$design.spef
-  }
 }
 puts "abstract: $corner view written"

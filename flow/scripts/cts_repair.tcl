@@ -123,38 +123,9 @@ foreach sram_pin $::sram_clock_pins {
     [[$sram_pin getInst] getName] [$branch_net getName] [expr { $arrival * 1e12 }] [expr { $register_mean * 1e12 }]]
   incr sram_index
 }
-# slice clocks
-# The slices' clock pins were taken off their root gates before the tree was
-# built (top only). Each goes back on its gate's output, and the gate's clock
-# input climbs the top's tree until the slice's clock pin leads the top's
-# registers by the slice's own insertion delay (150 ps at the fast corner in
-# slice-cts-3), so that the slice's registers and the top's are clocked
-# together. On its leaf the gate clocked the slice 160 ps late (top-cts-3).
-set slice_lead 150e-12
-foreach {pin net} $::slice_clock_pins {
-  $pin connect $net
-}
+# slice clocks (top only)
 if { [llength $::slice_clock_pins] > 0 } {
-  estimate_parasitics -placement
-  repair_clock_nets
-  detailed_placement
-}
-foreach {pin net} $::slice_clock_pins {
-  set gate_clock [[[$net getFirstOutput] getInst] findITerm CLK]
-  set branch_net [$gate_clock getNet]
-  set arrival [sram_clock_arrival $pin]
-  while { $arrival > $register_mean - $slice_lead } {
-    set driver [$branch_net getFirstOutput]
-    if { $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" } {
-      break
-    }
-    $gate_clock disconnect
-    set branch_net [[[$driver getInst] findITerm A] getNet]
-    $gate_clock connect $branch_net
-    set arrival [sram_clock_arrival $pin]
-  }
-  puts [format "cts_repair: %s clock pin from %s, %.1f ps at the fast corner against a register mean of %.1f ps" \
-    [[$pin getInst] getName] [$branch_net getName] [expr { $arrival * 1e12 }] [expr { $register_mean * 1e12 }]]
+  source [file join [file dirname [info script]] cts_slices.tcl]
 }
 
 detailed_placement

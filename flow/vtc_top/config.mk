@@ -91,7 +91,7 @@ export CTS_CLUSTER_DIAMETER = 30
 export PRE_CTS_TCL = $(VTC_SCRIPTS)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VTC_SCRIPTS)/cts_repair.tcl
-export CTS_REPAIR_TCL = $(VTC_SCRIPTS)/cts_report.tcl
+export CTS_REPAIR_TCL = $(VTC_SCRIPTS)/repair_bounded.tcl
 
 # routing
 # The incremental route after repair at global route stopped twice on
