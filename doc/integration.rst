@@ -16,6 +16,14 @@ Hand-off views
 The Makefile builds all views from a clean checkout. Figures in the reports
 that rest on the SRAMs' abstract or typical-only views are estimates.
 
+Each timing model is written from the routed level with its extracted
+parasitics and propagated clocks, in a session of its own for each corner and
+from constraints without a driving cell on the clock port. Its arcs therefore
+include the level's clock tree, and the chip's tree must clock the level's
+``clk`` pin ahead of the chip's own registers by the insertion delay given
+beside the model (236.5 ps at the slow corner, 176.4 ps typical and 142.3 ps
+fast for the slice from ``slice-route-2``).
+
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
@@ -30,7 +38,8 @@ that rest on the SRAMs' abstract or typical-only views are estimates.
      - abstract for the top's flow
      - abstract for the chip
    * - Liberty
-     - timing model at the slow, typical and fast corners, used by the top
+     - timing model at the slow, typical and fast corners, used by the top,
+       with the registers' mean clock insertion delay in a file beside each
      - timing model for the chip
    * - Netlist
      - final netlist with scan

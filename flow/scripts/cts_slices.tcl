@@ -1,9 +1,9 @@
 # Slice clocks after the top's tree
 # The slices' clock pins were taken off their root gates before the tree was
-# built. Each goes back on its gate's output, and the gate's clock
-# input climbs the top's tree while that brings the slice's registers closer
-# to the top's. The slice's registers sit at the pin's arrival plus their
-# mean insertion delay, written beside the views. The top's tree is mostly
+# built. Each goes back on its gate's output, and the gate's clock input is
+# taken from the level of the top's tree that brings the slice's registers
+# closest to the top's. The slice's registers sit at the pin's arrival plus
+# their mean insertion delay, written beside the views. The top's tree is mostly
 # buffers and grows 2.0 times from the fast corner to the slow one, the
 # slice's about 1.7 times, so one corner alone can't be matched: the worse of
 # the two corners' offsets is kept small.
@@ -50,54 +50,33 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# The search runs from the root down, since the climbs of top-cts-5 all
+# ended on the clock port's net and each step times the whole level.
 foreach {pin net} $::slice_clock_pins {
   set gate_clock [[[$net getFirstOutput] getInst] findITerm CLK]
-  set branch_net [$gate_clock getNet]
-  set offset [slice_offset $pin]
+  set branch [list [$gate_clock getNet]]
   while { 1 } {
-    set driver [$branch_net getFirstOutput]
+    set driver [[lindex $branch 0] getFirstOutput]
     if { $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" } {
       break
     }
-    set upper_net [[[$driver getInst] findITerm A] getNet]
+    set branch [linsert $branch 0 [[[$driver getInst] findITerm A] getNet]]
+  }
+  set best_net ""
+  set best_offset 1.0
+  foreach branch_net $branch {
     $gate_clock disconnect
-    $gate_clock connect $upper_net
-    set upper_offset [slice_offset $pin]
-    if { $upper_offset >= $offset } {
-      $gate_clock disconnect
-      $gate_clock connect $branch_net
-      set offset [slice_offset $pin]
+    $gate_clock connect $branch_net
+    set offset [slice_offset $pin]
+    if { $offset >= $best_offset } {
       break
     }
-    set branch_net $upper_net
-    set offset $upper_offset
+    set best_net $branch_net
+    set best_offset $offset
   }
-  puts "cts_repair: [[$pin getInst] getName] clock pin from [$branch_net getName], registers off the top's by\
+  $gate_clock disconnect
+  $gate_clock connect $best_net
+  slice_offset $pin
+  puts "cts_repair: [[$pin getInst] getName] clock pin from [$best_net getName], registers off the top's by\
     [dict map {corner time} $::slice_offsets { format %.1f [expr { $time * 1e12 }] }] ps"
-}
-
-
-# enable registers on the root
-# Each root gate's enable is a register output, and with the register on a
-# leaf of the top's tree the gate's clock check missed by 393 ps at the slow
-# corner (the gate is clocked at the root). The enable register moves beside
-# its gate and is clocked from the gate's own clock net, so that both see the
-# same edge. Its next flop on the scan chain then needs hold buffers.
-foreach {pin net} $::slice_clock_pins {
-  set gate [[$net getFirstOutput] getInst]
-  set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
-  while { $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
-    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-  }
-  if { $driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL" } {
-    puts "cts_repair: [$gate getName] enable does not come from a register, left as it is"
-    continue
-  }
-  set register [$driver getInst]
-  set register_clock [$register findITerm CLK]
-  $register_clock disconnect
-  $register_clock connect [[$gate findITerm CLK] getNet]
-  lassign [$gate getLocation] x y
-  $register setLocation $x [expr { $y - [[$gate getMaster] getHeight] }]
-  puts "cts_repair: [$register getName] clocked from [[[$gate findITerm CLK] getNet] getName] beside [$gate getName]"
 }
