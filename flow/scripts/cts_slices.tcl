@@ -3,10 +3,9 @@
 # built. Each goes back on its gate's output, and the gate's clock input is
 # taken from the level of the top's tree that brings the slice's registers
 # closest to the top's. The slice's registers sit at the pin's arrival plus
-# their mean insertion delay, written beside the views. The top's tree is mostly
-# buffers and grows 2.0 times from the fast corner to the slow one, the
-# slice's about 1.7 times, so one corner alone can't be matched: the worse of
-# the two corners' offsets is kept small.
+# their mean insertion delay, written beside the views. Both levels' trees
+# grow about 1.67 times from the fast corner to the slow one, but the wires to
+# the slices do not, so the worse of the two corners' offsets is kept small.
 proc view_insertion { corner } {
   set file [open $::env(VTC_SLICE_VIEWS)/vtc_slice_$corner.insertion]
   set time [string trim [read $file]]
