@@ -31,3 +31,9 @@ top-grt-1,vtc_top,top-cts-4 database without repair after the tree,global route 
 slice-route-2,vtc_slice,slice-grt-4 database,detailed route (0 markers after 7 passes in 131 min); ECO stage run with ECO_REPAIR=0 (extracted: setup 79.0 ps; hold -32.1 / -19.4 ps at 111 / 156 endpoints); GDS,79.0 (extracted),0,-32.1 / -19.4 (extracted),0,0 (router),16591 (final report),,first_full_pass.rst
 slice-signoff-1,vtc_slice,slice-route-2 GDS and database,full sign-off run: OPEN (slack; slew on the scan-enable net; IR drop 0.313%),-77.4 (extracted; func SS),-8807,-3.2 / met,0,0 (deck; 18826 markers in rules that stock blocks break),,,first_full_pass.rst
 top-route-1,vtc_top,top-grt-1 database,detailed route stopped in its first pass (10516 markers at 60% after 35 min) to end this pass,,,,0,not finished,,,first_full_pass.rst
+slice-eco-1,vtc_slice,slice-route-2 database; parasitics read back; repair with an incremental route that kept unchanged nets' wires,repair (4 slew buffers; setup to -7.6 ps with a 5 ps margin on estimated wires; 33 hold buffers) then ECO route stopped (644293 router markers at 30% of the first pass),-77.4 (extracted; before repair),-6600.4 (before repair),-7.0 / 3.2 (before repair),,not finished,,,views_and_top_tree.rst
+top-cts-5,vtc_top,top-place-7 database; slice views from slice-route-2 with propagated clocks and insertion delays,clock tree; slice registers within -10.1 to 43.6 ps of the top's at slow and -8.7 to 8.7 ps at fast; hold repair stopped at its limit (RSZ-0060),-393.4 (before repair),-30282.7 (before repair),-139.6 / -94.2 (before repair),not routed,not routed,,,views_and_top_tree.rst
+top-cts-6,vtc_top,as top-cts-5 with the root gates' enable registers clocked from the root,clock tree; stopped (enable register data 929.2 ps late at slow),-929.2 (before repair),,-385.3 / -238.4 (before repair),not routed,not routed,,,views_and_top_tree.rst
+top-cts-7,vtc_top,as top-cts-5; hold repair limit 25%,clock tree with bounded repair (10740 hold buffers),-242.6,-4231.6,5.9 / 7.7,not routed,not routed,,,views_and_top_tree.rst
+top-grt-2,vtc_top,top-cts-7 database,global route without repair (no overflow after 18 extra iterations; 19.4% of M2 to M7),-362.5,-27338.9,-24.6 / -81.8,0,not routed,,,views_and_top_tree.rst
+slice-eco-2,vtc_slice,as slice-eco-1 with every signal wire routed again,stopped in the router's second pass (2573 markers at 90%) to free memory for top-route-2,-77.4 (extracted; before repair),-6600.4 (before repair),-7.0 / 3.2 (before repair),,not finished,,,views_and_top_tree.rst

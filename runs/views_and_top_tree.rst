@@ -83,6 +83,42 @@ endpoint after ten iterations was ``u_slice3/lane_req_valid``).
 Clocking the enable registers from the root instead (``top-cts-6``) made
 their data 929 ps late and was taken back out.
 
+After repair and global route
+-----------------------------
+
+Setup repair on the worst tenth of the failing endpoints and hold repair
+(10,740 buffers, under the new limit of 25%) left the top at
+(``top-cts-7``, placement parasitics)::
+
+    slow: setup WNS -242.6 ps, TNS -4231.6 ps (359 endpoints), hold WNS 5.9 ps (0 endpoints)
+    fast: setup WNS 59.1 ps, TNS 0.0 ps (0 endpoints), hold WNS 7.7 ps (0 endpoints)
+
+The global route took 18 extra iterations to clear its overflow, which the
+hold buffers caused along the north edge and the fill bus, and ended with none
+(19.4% of M2 to M7). With its parasitics (``top-grt-2``)::
+
+    slow: setup WNS -362.5 ps, TNS -27338.9 ps (913 endpoints), hold WNS -24.6 ps (71 endpoints)
+    fast: setup WNS 47.3 ps, TNS 0.0 ps (0 endpoints), hold WNS -81.8 ps (1076 endpoints)
+
+The worst setup paths are the lane requests into the far slices, the refill
+bus into u_slice0 and u_slice3, the texel outputs and the sequencer's refill
+register. The worst of them::
+
+    u_request.lane_req_valid[0]$_SDFF_PN0_/CLK    676.1  (clock, 164 ps after the registers' mean)
+    u_request.lane_req_valid[0]$_SDFF_PN0_/QN     755.4
+    place15594/Y (BUFx10)                        1057.8  (four buffers across the die)
+    u_slice3/lane_req_valid                      1133.3  (229.9 ps slew on the last wire)
+    required                                      770.7
+    slack                                        -362.5
+
+The slice's view asks for the request 150 ps after the registers' mean
+arrival, as its budget says, and would have 108 ps to spare had the top
+launched it at the mean. The top loses 164 ps to the request register's place
+in the tree, behind the lane's clock gate, and about 380 ps to the wire from
+the north centre to the east end. Either needs the request registers placed
+near their slices and clocked early; the RTL is frozen, so no pipeline stage
+was added.
+
 What failed or was not checked
 ------------------------------
 

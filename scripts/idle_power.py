@@ -73,7 +73,7 @@ def run(command, log, cwd=None, timeout=STA_TIMEOUT):
 
 def default_spef(level):
     found = sorted(glob.glob(os.path.join(ROOT, "build", "signoff", level, "parasitics", "*.spef")))
-    typical = [path for path in found if re.search(r"typ|_tt", os.path.basename(path), re.I)]
+    typical = [path for path in found if re.search(r"typ|(^|_)tt\.", os.path.basename(path), re.I)]
     if len(found) == 1:
         return found[0]
     if len(typical) == 1:

@@ -18,8 +18,9 @@ the texel join along the south edge.
 
 Not signed off. RTL frozen at commit 539a178. The slice has been routed to GDS and through
 a full sign-off run (slack, port skew, slew on its scan-enable net and IR drop miss); the top
-was still in detailed routing when this pass ended. The figures below name the run that
-gave them (records in `runs/`).
+has its clock tree balanced against the slices' timing views and was still in detailed
+routing when this pass ended. The figures below name the run that gave them (records in
+`runs/`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -32,7 +33,7 @@ gave them (records in `runs/`).
 | top cells (planned 17,000) | ceiling 34,000 | 39,736 at synthesis with 4 slices and 2 SRAMs (open) | `top-place-7` |
 | slice utilization and outline | 54%, 1.5:1 | 54.8%, 109.24 x 162.81 um (fixed at RTL freeze) | `slice-place-7` |
 | top outline | 2.5:1 | 541.3 x 216.3 um | `top-place-7` |
-| timing in every mode at SS and FF with OCV | slack >= 0 | slice -77.4 ps setup, -3.2 ps hold at SS, routed, before the ECO's repair (open); top -387.1 ps setup, -191.4 ps hold after its tree, not routed (open) | full `signoff run` on `slice-route-2`; `top-cts-4` |
+| timing in every mode at SS and FF with OCV | slack >= 0 | slice -77.4 ps setup, -3.2 ps hold at SS, routed, before the ECO's repair (open); top -362.5 ps setup at SS, -24.6 / -81.8 ps hold at SS / FF at global route (open) | full `signoff run` on `slice-route-2`; `top-grt-2` |
 | flat timing across the hierarchy | slack >= 0 | top to slice -35.6 ps, slice to top -47.5 ps at SS (estimates on placed levels; open) | `make check-flat-timing` on `slice-place-7`, `top-place-6` |
 | SLVT share | <= 28% at each level | slice 11.6%, top 9.3% (placed) | `make check-slvt` on `slice-place-6`, `top-place-5` |
 | static IR drop at the workload's power (1.25x peak) | 0.3% slice, 2.1% top (0.375%, 2.625%) | slice 0.313% on VDD_TX, 0.313% on VSS (0.391% at 1.25x), open; top not run | full `signoff run` on `slice-route-2` |
@@ -90,12 +91,15 @@ shift through all 40 chains pass on the placed netlists.
 
 Open: the slice passes placement, macros, grid, routing (no marker), antennas, DRC, LVS,
 equivalence, the RTL match, gate-level simulation, crossings, power, coverage and mutants
-in its full sign-off run, and misses setup by 77.4 ps and hold by 3.2 ps at SS before the
-ECO stage's repair, port skew by 3.1 ps at 10 registers, slew on 99 scan-enable pins,
-and IR drop by 0.013 points
-(`slice-route-2`). The top's clock tree is about 600 ps deep at SS against the slices'
-460 ps, which leaves -387 ps of setup and -191 ps of hold between the levels
-(`top-cts-4`); it was routed globally without repair and its detailed route had not ended.
-No full sign-off run of the top, flat timing on extracted parasitics or hand-off views
-exist yet. Also open: the uneven-stream throughput (0.936 to 0.964) and the top's cell
-count (39,736 against 34,000). Records are in `runs/first_full_pass.rst`.
+in its full sign-off run, and misses setup by 77.4 ps and hold by 3.2 ps at SS, port skew
+by 3.1 ps at 10 registers, slew on 99 scan-enable pins, and IR drop by 0.013 points
+(`slice-route-2`). The ECO stage now reads the same slack as sign-off, but its repair has
+not yet been carried through a routed slice. The slice's timing views now carry its clock
+tree (236.5 ps of insertion delay at SS), and the top's tree clocks the slices' registers
+within -10.1 to +43.6 ps of its own at SS and within 8.7 ps at FF (`top-cts-7`). At global route
+the top misses setup by 362.5 ps, mostly on the lane requests into the far slices, and hold
+by 81.8 ps at FF (`top-grt-2`). Its detailed route had not finished when this pass ended, so
+there is no full sign-off run of the top, no flat timing on extracted parasitics and no
+hand-off views. Also open: the uneven-stream throughput (0.936 to 0.964) and the top's cell
+count (39,736 against 34,000). Records are in `runs/first_full_pass.rst` and
+`runs/views_and_top_tree.rst`.
