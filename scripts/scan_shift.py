@@ -24,6 +24,7 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 CLAMP_CELL = re.compile(r"^AND2")
+AND_CELL = re.compile(r"^AND2")
 CLAMP_NAME = re.compile(r"(^|[./])u_clamp[./]")
 SYNCHRONISER_FIRST = re.compile(r"(^|[./])u_stage1$")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
@@ -88,7 +89,25 @@ class Design:
                 following = self.pin_net(instance, "Y")
                 if following:
                     found += self.reach(following, inversions, clamps + (instance.name,), depth + 1)
+            elif pin in ("A", "B") and AND_CELL.match(master) and not CLAMP_NAME.search(instance.name):
+                # the top's scan outputs are gated with scan_en, which is high in shift
+                other = self.pin_net(instance, "B" if pin == "A" else "A")
+                following = self.pin_net(instance, "Y")
+                if other is not None and following and self.from_port(other, "scan_en"):
+                    found += self.reach(following, inversions, clamps, depth + 1)
         return found
+
+    def from_port(self, net, port):
+        for _ in range(64):
+            if net == port:
+                return True
+            if net not in self.driver:
+                return False
+            cell, _ = self.driver[net]
+            if not BUFFER.match(cell.master):
+                return False
+            net = self.pin_net(cell, "A")
+        return False
 
     def clock_root(self, instance):
         net = self.pin_net(instance, "CLK")

@@ -35,12 +35,12 @@ routing when this pass ended. The figures below name the run that gave them (rec
 | top outline | 2.5:1 | 541.3 x 216.3 um | `top-place-7` |
 | timing in every mode at SS and FF with OCV | slack >= 0 | slice -77.4 ps setup, -3.2 ps hold at SS, routed, before the ECO's repair (open); top -362.5 ps setup at SS, -24.6 / -81.8 ps hold at SS / FF at global route (open) | full `signoff run` on `slice-route-2`; `top-grt-2` |
 | flat timing across the hierarchy | slack >= 0 | top to slice -35.6 ps, slice to top -47.5 ps at SS (estimates on placed levels; open) | `make check-flat-timing` on `slice-place-7`, `top-place-6` |
-| SLVT share | <= 28% at each level | slice 11.6%, top 9.3% (placed) | `make check-slvt` on `slice-place-6`, `top-place-5` |
+| SLVT share | <= 28% at each level | slice 10.0% (routed), top 7.7% (after its tree) | `make check-slvt` on `slice-route-2`, `top-cts-7` |
 | static IR drop at the workload's power (1.25x peak) | 0.3% slice, 2.1% top (0.375%, 2.625%) | slice 0.313% on VDD_TX, 0.313% on VSS (0.391% at 1.25x), open; top not run | full `signoff run` on `slice-route-2` |
-| idle standard-cell power | <= 15% of full load | slice 1.6%, top 10.5% (estimates before routing) | `make check-idle-power` on `slice-cts-3`, `top-place-6` |
-| power-sequence netlist simulation | no unknown at top outputs and flops | 12 of 12 items pass, 9,536 top flops known at every sample (placed netlists) | `make check-power-sequence` on `top-place-7`, `slice-place-7` |
+| idle standard-cell power | <= 15% of full load | slice 1.4% (final netlist, extracted parasitics); top 10.5% (estimate before routing) | `make check-idle-power` on `slice-route-2` with the top of `top-cts-7`; `top-place-6` |
+| power-sequence netlist simulation | no unknown at top outputs and flops | 12 of 12 items pass, 9,537 top flops known at every sample (the top after its tree, the routed slices) | `make check-power-sequence` on `top-cts-7`, `slice-route-2` |
 | no unknown control output after reset | four-state simulation | none (top RTL, slice RTL, slice netlist) | `make check-reset` |
-| scan shift through every chain | every flop on a chain | 40 chains from the top's ports, 41,055 flops (slices included) | `make check-scan` on `slice-place-7`, `top-place-6` |
+| scan shift through every chain | every flop on a chain | 40 chains from the top's ports, 41,055 flops (slices included), 52 of 52 checks | `make check-scan` on `slice-route-2`, `top-cts-7` |
 
 Testbench figures come from `signoff run --only bench` on the RTL. Slack uses the SRAMs'
 typical-only views with a 10% derate, so every timing figure is an estimate.
@@ -87,7 +87,7 @@ models, the RTL at full size and frozen, the testbench with its goals, coverage 
 of lines and 99.75% of branches, slice 100% and 100%) and mutant scores (top 26 of 30 and
 18 of 20, slice 28 of 30 and 20 of 20), constraints, UPF, placement of both levels, and
 the project's own checks with their bad cases. The power-sequence simulation and the scan
-shift through all 40 chains pass on the placed netlists.
+shift through all 40 chains pass on the top after its tree with the routed slices.
 
 Open: the slice passes placement, macros, grid, routing (no marker), antennas, DRC, LVS,
 equivalence, the RTL match, gate-level simulation, crossings, power, coverage and mutants
