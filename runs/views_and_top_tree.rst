@@ -119,6 +119,26 @@ the north centre to the east end. Either needs the request registers placed
 near their slices and clocked early; the RTL is frozen, so no pipeline stage
 was added.
 
+Own checks on the routed slice
+------------------------------
+
+With the routed slice and the top after its tree (``slice-route-2``,
+``top-cts-7``):
+
+======================  ==========================================================
+check                   result
+======================  ==========================================================
+scan shift              52 of 52, 40 chains and 41,055 flops, after the fix below
+power sequence          12 of 12, 9,537 top flops known at every sample
+SLVT share              slice 10.0%, top 7.7%
+idle power (slice)      0.124 of 8.788 mW, 1.4%, typical parasitics of the sign-off run
+======================  ==========================================================
+
+The scan trace first failed all 32 slice chains at the top (``0 scan loads
+after`` each chain's last flop), because the frozen top gates the slice
+chains' ``scan_out`` bits with ``scan_en`` and the trace did not pass those
+gates. It now does, when the gate's other input is ``scan_en`` through buffers.
+
 What failed or was not checked
 ------------------------------
 
