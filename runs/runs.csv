@@ -37,3 +37,9 @@ top-cts-6,vtc_top,as top-cts-5 with the root gates' enable registers clocked fro
 top-cts-7,vtc_top,as top-cts-5; hold repair limit 25%,clock tree with bounded repair (10740 hold buffers),-242.6,-4231.6,5.9 / 7.7,not routed,not routed,,,views_and_top_tree.rst
 top-grt-2,vtc_top,top-cts-7 database,global route without repair (no overflow after 18 extra iterations; 19.4% of M2 to M7),-362.5,-27338.9,-24.6 / -81.8,0,not routed,,,views_and_top_tree.rst
 slice-eco-2,vtc_slice,as slice-eco-1 with every signal wire routed again,stopped in the router's second pass (2573 markers at 90%) to free memory for top-route-2,-77.4 (extracted; before repair),-6600.4 (before repair),-7.0 / 3.2 (before repair),,not finished,,,views_and_top_tree.rst
+top-route-2,vtc_top,top-grt-2 database,detailed route; died with its session in the fourth pass (2225 markers at 30%),,,,0,not finished,,,top_route_and_signoff.rst
+top-route-3,vtc_top,top-grt-2 database (same as top-route-2),detailed route clean (0 markers after 2 h 59 min at 12 threads; no antenna violation); ECO stage with ECO_REPAIR=0 (extracted: slow setup -321.1 ps at 1062 endpoints),-321.1 (extracted),-37864.4 (extracted),-29.4 / -88.5 (extracted),0,0 (router),,,top_route_and_signoff.rst
+top-final-1,vtc_top,top-route-3 database,final report stopped: PSM-0069 (VSS not in one piece); top config now runs the flow's drop analysis on VDD only,,,,0,0 (router),,,top_route_and_signoff.rst
+top-final-2,vtc_top,top-route-3 database,final and GDS,-321.1 (extracted),,,0,0 (router),7581 (cells) + 74255 (macros),72.1,top_route_and_signoff.rst
+top-signoff-1,vtc_top,top-final-2 GDS and database; slice of slice-route-2,full sign-off run: FAIL on stale pending rows only (those checks passed); open: structure (24 unread AHB inputs; since allowed); macros and grid (VDD_TX and VSS not in one piece); IR VDD 2.63%; slack; clocks; electrical; levels,-321.1 (extracted; func SS),-26080,-29.4 / -89.9,0,0 (deck; 173442 markers in rules that stock blocks break),7581 (cells) + 74255 (macros),72.1,top_route_and_signoff.rst
+top-grt-3,vtc_top,trial on a copy of the repository: one kept request valid flop per lane; repair at global route (SKIP_INCREMENTAL_REPAIR = 0); 320 ps design slew limit in the flow SDC,global route stage failed: repair_design mended 722 nets with 1285 buffers; bounded setup repair reached -171.7 ps; hold repair stopped at its 2% limit with -250.3 ps (RSZ-0060); the repair settings were not kept,-171.7 (during repair),,-250.3 (during repair),0,not routed,,,top_route_and_signoff.rst

@@ -20,3 +20,25 @@ vtc_slice,setup_slack_ns,-0.077414
 vtc_slice,synth_cells,42220
 vtc_slice,timed_endpoints,33114
 vtc_slice,wire_length_um,319491
+vtc_top,bench_hit_footprints_per_cycle,4
+vtc_top,bench_hit_latency_cycles,4
+vtc_top,bench_parked_fraction,0
+vtc_top,bench_refill_blocks_per_cycle,0.998
+vtc_top,bench_refill_end_ns,2887.1
+vtc_top,bench_refill_start_ns,1067.1
+vtc_top,bench_uneven_blocks_per_cycle,0.9607
+vtc_top,bench_uneven_end_ns,2887.1
+vtc_top,bench_uneven_start_ns,1067.1
+vtc_top,cell_area_um2,7581.43
+vtc_top,core_area_um2,113812
+vtc_top,die_area_um2,117066
+vtc_top,excepted_endpoints,2166
+vtc_top,exceptions,10
+vtc_top,hold_slack_ns,-0.089854
+vtc_top,max_delays_ns,1.409
+vtc_top,period_ns,0.909
+vtc_top,power_mw,162.311
+vtc_top,setup_slack_ns,-0.321089
+vtc_top,synth_cells,39730
+vtc_top,timed_endpoints,60125
+vtc_top,wire_length_um,892244

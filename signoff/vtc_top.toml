@@ -1,6 +1,8 @@
 # Vanadinite-TC top: always-on shared logic around four hardened slices
 include = ["signoff/vtc_top.limits.toml", "signoff/vtc_top.power.toml"]
 design = "designs/vtc_top.json"
+# four slices and their SRAMs under one top: every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/vtc_top/synth.v"
@@ -68,6 +70,16 @@ output_ns = [0.0, 1.25]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# AHB-Lite inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]",
+         "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]",
+         "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]",
+         "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]",
+         "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), and the widest writable register field is the 9-bit requester number, so hwdata[31:9] are never stored"
 
 # clock-domain crossings
 [[crossing]]

@@ -1,6 +1,7 @@
 # Layout picture of a database, optionally with the RUDY congestion map
 # Usage: QT_QPA_PLATFORM=offscreen openroad -exit picture.tcl
-#   (env: PICTURE_ODB, PICTURE_PNG, PICTURE_HEATMAP = 0 or 1, PICTURE_WIDTH in pixels)
+#   (env: PICTURE_ODB, PICTURE_PNG, PICTURE_HEATMAP = 0 or 1, PICTURE_WIDTH in pixels,
+#   PICTURE_ROUTING = 1 to draw the signal wires of a routed database)
 read_db $::env(PICTURE_ODB)
 
 proc draw_picture { } {
@@ -19,6 +20,12 @@ proc draw_picture { } {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  if { [info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING) } {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+  }
   if { $::env(PICTURE_HEATMAP) } {
     gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
   }

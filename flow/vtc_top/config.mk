@@ -106,3 +106,8 @@ export POST_GLOBAL_ROUTE_TCL = $(VTC_SCRIPTS)/grt_report.tcl
 export ADDITIONAL_GDS = $(VTC_SLICE_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(VTC_SCRIPTS)/final_rc.tcl
+
+# VSS over each slice is an island with bumps of its own, which the flow's
+# drop analysis refuses (PSM-0069 on top-final-1). It runs on VDD only, and
+# sign-off's ir check judges every rail from the bumps.
+export GND_NETS_VOLTAGES =

@@ -8,39 +8,38 @@ compressed BC1/BC4 L1. The slices sit on the switchable rail `VDD_TX`. The alway
 top (`vtc_top`) holds the crossbar, the shared block decoder, the refill sequencer
 with its parking SRAMs, the L2 port, the AHB-Lite registers and the power controller.
 
-![Placed top](runs/top_placement.png)
+![Routed top](runs/top_route.png)
 
-The placed top (run `top-place-5`): four slices in a row with S2 and S3 mirrored, the
-two parking SRAMs stacked in the centre column, request logic along the north edge and
-the texel join along the south edge.
+The routed top (run `top-final-2`, signal wires only): four slices in a row with S2 and S3
+mirrored, the refill bus and the slices' result and request wires over the inner slices on
+M6 and M7, the two parking SRAMs in the centre column, request pins along the north edge and
+texel pins along the south edge.
 
 ## Targets and results
 
-Not signed off. RTL frozen at commit 539a178. The slice has been routed to GDS and through
-a full sign-off run (slack, port skew, slew on its scan-enable net and IR drop miss); the top
-has its clock tree balanced against the slices' timing views and was still in detailed
-routing when this pass ended. The figures below name the run that gave them (records in
-`runs/`).
+Not signed off. Both levels have been routed to GDS and through a full sign-off run
+(`slice-signoff-1`, `top-signoff-1`), on the RTL frozen at commit 539a178. The figures
+below name the run that gave them (records in `runs/`).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | L0-hit throughput | >= 3.99 footprints/cycle | 4.0 | bench `hits` |
-| refill throughput, peak workload | >= 0.99 blocks/cycle | 1.002, parked fraction 0 | bench `workload` |
-| refill throughput, uneven stream | 1 block/cycle | 0.936 to 0.964 over bench versions (open) | bench `uneven` |
+| refill throughput, peak workload | >= 0.99 blocks/cycle | 0.998, parked fraction 0 | bench `workload` in `top-signoff-1` |
+| refill throughput, uneven stream | 1 block/cycle | 0.961 (open; 0.936 to 0.964 over bench versions) | bench `uneven` in `top-signoff-1` |
 | all-hit latency | <= 5 cycles | 4 | bench `hits` |
 | coverage, lines and branches | >= 90% | top 100% / 99.75%, slice 100% / 100% | `signoff --only coverage` |
 | slice cells (planned 22,000) | ceiling 44,000 | 42,220 at synthesis, `L0_ENTRIES` = 6 | `slice-place-7` |
 | top cells (planned 17,000) | ceiling 34,000 | 39,736 at synthesis with 4 slices and 2 SRAMs (open) | `top-place-7` |
 | slice utilization and outline | 54%, 1.5:1 | 54.8%, 109.24 x 162.81 um (fixed at RTL freeze) | `slice-place-7` |
 | top outline | 2.5:1 | 541.3 x 216.3 um | `top-place-7` |
-| timing in every mode at SS and FF with OCV | slack >= 0 | slice -77.4 ps setup, -3.2 ps hold at SS, routed, before the ECO's repair (open); top -362.5 ps setup at SS, -24.6 / -81.8 ps hold at SS / FF at global route (open) | full `signoff run` on `slice-route-2`; `top-grt-2` |
-| flat timing across the hierarchy | slack >= 0 | top to slice -35.6 ps, slice to top -47.5 ps at SS (estimates on placed levels; open) | `make check-flat-timing` on `slice-place-7`, `top-place-6` |
-| SLVT share | <= 28% at each level | slice 10.0% (routed), top 7.7% (after its tree) | `make check-slvt` on `slice-route-2`, `top-cts-7` |
-| static IR drop at the workload's power (1.25x peak) | 0.3% slice, 2.1% top (0.375%, 2.625%) | slice 0.313% on VDD_TX, 0.313% on VSS (0.391% at 1.25x), open; top not run | full `signoff run` on `slice-route-2` |
+| timing in every mode at SS and FF with OCV | slack >= 0 | slice -77.4 ps setup, -3.2 ps hold at SS (open); top -321.1 ps setup at SS (func, slices_off), +219.3 ps in scan_shift, hold -29.4 / -89.9 ps at SS / FF (open); both routed, without the ECO's repair | full `signoff run` on `slice-route-2` (`slice-signoff-1`) and `top-final-2` (`top-signoff-1`) |
+| flat timing across the hierarchy | slack >= 0 | setup -557.6 ps at SS (top to slice, the refill bus), -91.6 ps inside a slice; hold -47.4 ps at SS, -89.9 ps at FF (open); insertion delay 583.5 ps mean at SS over all register clock pins, top and slice registers within 4.1 ps at the means | `make check-flat-timing` on `slice-signoff-1`, `top-signoff-1` |
+| SLVT share | <= 28% at each level | slice 10.0%, top 7.7% (both final) | `make check-slvt` on `slice-route-2`, `top-final-2` |
+| static IR drop at the workload's power (1.25x peak) | 0.3% slice, 2.1% top (0.375%, 2.625%) | slice 0.313% on VDD_TX, 0.313% on VSS (0.391% at 1.25x), open; top VDD 2.63% (3.28% at 1.25x), open; top VDD_TX and VSS not judged, since neither is in one piece (open) | full `signoff run` on `slice-route-2`, `top-final-2` |
 | idle standard-cell power | <= 15% of full load | slice 1.4% (final netlist, extracted parasitics); top 10.5% (estimate before routing) | `make check-idle-power` on `slice-route-2` with the top of `top-cts-7`; `top-place-6` |
-| power-sequence netlist simulation | no unknown at top outputs and flops | 12 of 12 items pass, 9,537 top flops known at every sample (the top after its tree, the routed slices) | `make check-power-sequence` on `top-cts-7`, `slice-route-2` |
+| power-sequence netlist simulation | no unknown at top outputs and flops | 12 of 12 items pass, 9,537 top flops known at every sample, every quad after power-on matches the reference model (final netlists of both levels) | `make check-power-sequence` on `top-final-2`, `slice-route-2` |
 | no unknown control output after reset | four-state simulation | none (top RTL, slice RTL, slice netlist) | `make check-reset` |
-| scan shift through every chain | every flop on a chain | 40 chains from the top's ports, 41,055 flops (slices included), 52 of 52 checks | `make check-scan` on `slice-route-2`, `top-cts-7` |
+| scan shift through every chain | every flop on a chain | 40 chains from the top's ports, 41,055 flops (slices included), 52 of 52 checks | `make check-scan` on `slice-route-2`, `top-final-2` |
 
 Testbench figures come from `signoff run --only bench` on the RTL. Slack uses the SRAMs'
 typical-only views with a 10% derate, so every timing figure is an estimate.
@@ -83,23 +82,25 @@ package) for the protocol models.
 
 Every miss and every check that has not run stands in `signoff/pending` with its figure.
 Closed at commit 539a178 and later: the specification and review table, the protocol
-models, the RTL at full size and frozen, the testbench with its goals, coverage (top 100%
-of lines and 99.75% of branches, slice 100% and 100%) and mutant scores (top 26 of 30 and
-18 of 20, slice 28 of 30 and 20 of 20), constraints, UPF, placement of both levels, and
-the project's own checks with their bad cases. The power-sequence simulation and the scan
-shift through all 40 chains pass on the top after its tree with the routed slices.
+models, the RTL at full size, the testbench with its goals, coverage (top 100% of lines
+and 99.75% of branches, slice 100% and 100%) and mutant scores (top 26 of 30 and 18 of
+20, slice 28 of 30 and 20 of 20), constraints, UPF, and the project's own checks with
+their bad cases. Both levels are routed to GDS. In their full sign-off runs both pass
+gate-level simulation, equivalence, the RTL match, crossings, placement, routing (no
+marker), antennas, DRC, LVS, corners, parasitics, power, coverage and mutants
+(`slice-signoff-1`, `top-signoff-1`). The power-sequence simulation, the scan shift
+through all 40 chains and the SLVT share pass on the final netlists of both levels.
 
-Open: the slice passes placement, macros, grid, routing (no marker), antennas, DRC, LVS,
-equivalence, the RTL match, gate-level simulation, crossings, power, coverage and mutants
-in its full sign-off run, and misses setup by 77.4 ps and hold by 3.2 ps at SS, port skew
-by 3.1 ps at 10 registers, slew on 99 scan-enable pins, and IR drop by 0.013 points
-(`slice-route-2`). The ECO stage now reads the same slack as sign-off, but its repair has
-not yet been carried through a routed slice. The slice's timing views now carry its clock
-tree (236.5 ps of insertion delay at SS), and the top's tree clocks the slices' registers
-within -10.1 to +43.6 ps of its own at SS and within 8.7 ps at FF (`top-cts-7`). At global route
-the top misses setup by 362.5 ps, mostly on the lane requests into the far slices, and hold
-by 81.8 ps at FF (`top-grt-2`). Its detailed route had not finished when this pass ended, so
-there is no full sign-off run of the top, no flat timing on extracted parasitics and no
-hand-off views. Also open: the uneven-stream throughput (0.936 to 0.964) and the top's cell
-count (39,736 against 34,000). Records are in `runs/first_full_pass.rst` and
-`runs/views_and_top_tree.rst`.
+Open at the slice (`slice-route-2`): setup by 77.4 ps and hold by 3.2 ps at SS, port skew
+by 3.1 ps at 10 registers, slew on 99 scan-enable pins, and IR drop by 0.013 points. The
+ECO stage reads the same slack as sign-off, but its repair has not yet been carried
+through a routed slice.
+
+Open at the top (`top-final-2`): setup by 321.1 ps at SS and hold by 89.9 ps at FF, port
+skew (117.5 ps against 45.5 ps), clock slew at 80 pins, 999 slew and 308 capacitance
+violations on the long nets into and out of the slices, and a grid whose `VDD_TX` and `VSS`
+are not each in one piece, so that sign-off judges IR drop on VDD only (2.63% against
+2.1%). The worst setup path came from a request valid flop that synthesis merged for all
+four lanes. Also open: the uneven-stream throughput (0.936 to 0.964) and the top's
+cell count (39,736 against 34,000). Records are in `runs/first_full_pass.rst`,
+`runs/views_and_top_tree.rst` and `runs/top_route_and_signoff.rst`.
