@@ -398,7 +398,10 @@ controller was 1 in the cycle before (slices on, ``ENABLE`` set, no invalidate
 or drain under way) and each lane has a queue credit for the next transfer. A
 transfer loads the 160-bit request register along the north edge, which drives
 ``lane_req_valid`` and ``lane_req_addr`` of all four slices and takes one credit
-from each lane.
+from each lane. Each lane has a valid flop of its own, kept through synthesis,
+so that it can be placed beside its slice. The four flops always hold the same
+value, and synthesis would otherwise merge them into one that drives every
+slice from one place (run ``top-signoff-1``: -321.1 ps into u_slice3).
 
 The request register also stamps the quad with a 5-bit quad number
 (``lane_req_quad``), the number of quads accepted before it since the slices
@@ -1068,9 +1071,12 @@ core. The positions in the top's table below are the plan's, for a 92 x 138 um
 slice. The flow computes the real ones by the same sums, and run
 ``top-place-5`` built a 541.3 x 216.3 um top around the 109.2 x 162.8 um slice.
 
-The RTL was frozen at commit 539a178, and the slice outline with it. The
-slice's RTL has not changed since run ``slice-place-6``, so its synthesis
-(``slice-place-7``) gives the same figures:
+The RTL was first frozen at commit 539a178, and the slice outline with it.
+The top's full sign-off run then called for one more change, the request
+valid flop of each lane (see Request stage), and the RTL freeze moves to the
+commit that made it. The slice's RTL has not changed since
+run ``slice-place-6``, so its synthesis (``slice-place-7``) gives the same
+figures and its outline stays:
 
 .. list-table::
    :header-rows: 1

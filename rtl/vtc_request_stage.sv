@@ -53,12 +53,10 @@ module vtc_request_stage
       credit_return <= '0;
       credits <= {LANES{CREDITS_FULL}};
       req_ready <= 1'b0;
-      lane_req_valid <= '0;
     end else begin
       credit_return <= lane_req_credit;
       credits <= credits_next;
       req_ready <= ready_next;
-      lane_req_valid <= {LANES{transfer}};
     end
   end
 
@@ -79,6 +77,18 @@ module vtc_request_stage
     end
 
     assign lane_req_addr[lane] = address;
+
+    // Each lane keeps its own valid flop beside its slice. Synthesis would
+    // otherwise merge the four equal flops into one that drives all four
+    // slices across the die.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!lanes_rst_n) begin
+        lane_req_valid[lane] <= 1'b0;
+      end else begin
+        lane_req_valid[lane] <= transfer;
+      end
+    end
   end
 
   // quad number, the count of quads accepted
