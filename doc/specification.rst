@@ -1074,7 +1074,7 @@ slice. The flow computes the real ones by the same sums, and run
 The RTL was first frozen at commit 539a178, and the slice outline with it.
 The top's full sign-off run then called for one more change, the request
 valid flop of each lane (see Request stage), and the RTL freeze moves to the
-commit that made it. The slice's RTL has not changed since
+commit that made it, 79f1394. The slice's RTL has not changed since
 run ``slice-place-6``, so its synthesis (``slice-place-7``) gives the same
 figures and its outline stays:
 

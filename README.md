@@ -20,8 +20,8 @@ texel pins along the south edge.
 Not signed off. Both levels have been routed to GDS and through a full sign-off run
 (`slice-signoff-1`, `top-signoff-1`), on the RTL of commit 539a178. The top's run found
 a request valid flop that synthesis had merged for all four lanes. Its RTL was changed
-after the run, so the RTL freeze is now at the commit that keeps one flop per lane (see
-Status), and the top has to be built again from it. The figures below name the run
+after the run, so the RTL freeze is now at commit 79f1394, which keeps one flop per lane
+(see Status), and the top has to be built again from it. The figures below name the run
 that gave them (records in `runs/`).
 
 | target | limit | measured | source |
@@ -105,7 +105,7 @@ violations on the long nets into and out of the slices, and a grid whose `VDD_TX
 are not each in one piece, so that sign-off judges IR drop on VDD only (2.63% against
 2.1%). The worst setup path came from a request valid flop that synthesis merged for all
 four lanes. The RTL now keeps one flop per lane (bench, coverage and mutants unchanged on
-it), and the RTL freeze moves to that commit. The slice's RTL is unchanged, so its
+it), and the RTL freeze moves to that commit (79f1394). The slice's RTL is unchanged, so its
 outline stays. Also open: the uneven-stream throughput (0.936 to 0.964) and the top's
 cell count (39,736 against 34,000). Records are in `runs/first_full_pass.rst`,
 `runs/views_and_top_tree.rst` and `runs/top_route_and_signoff.rst`.
