@@ -87,6 +87,12 @@ chip's bump map must match them. The static drop budget is 0.3% of the supply
 within a slice and 2.1% from the bumps in the top, at the power of the peak
 workload.
 
+Note that the routed top of ``top-final-2`` does not meet this yet. Its grid
+over each slice is an island of ``VDD_TX`` and ``VSS`` with bump sites of its
+own, joined neither to the other slices nor to the core grid's ``VSS``, and
+sign-off's grid check fails on both nets. Until the grid joins them, the
+chip's package alone would connect the islands.
+
 Clamps and isolation
 --------------------
 

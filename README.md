@@ -39,7 +39,7 @@ that gave them (records in `runs/`).
 | flat timing across the hierarchy | slack >= 0 | setup -557.6 ps at SS (top to slice, the refill bus), -91.6 ps inside a slice; hold -47.4 ps at SS, -89.9 ps at FF (open); insertion delay 583.5 ps mean at SS over all register clock pins, top and slice registers within 4.1 ps at the means | `make check-flat-timing` on `slice-signoff-1`, `top-signoff-1` |
 | SLVT share | <= 28% at each level | slice 10.0%, top 7.7% (both final) | `make check-slvt` on `slice-route-2`, `top-final-2` |
 | static IR drop at the workload's power (1.25x peak) | 0.3% slice, 2.1% top (0.375%, 2.625%) | slice 0.313% on VDD_TX, 0.313% on VSS (0.391% at 1.25x), open; top VDD 2.63% (3.28% at 1.25x), open; top VDD_TX and VSS not judged, since neither is in one piece (open) | full `signoff run` on `slice-route-2`, `top-final-2` |
-| idle standard-cell power | <= 15% of full load | slice 1.4% (final netlist, extracted parasitics); top 10.5% (estimate before routing) | `make check-idle-power` on `slice-route-2` with the top of `top-cts-7`; `top-place-6` |
+| idle standard-cell power | <= 15% of full load | slice 1.4%, top 14.9% (final netlists, typical extracted parasitics, SRAMs left out) | `make check-idle-power` on `slice-signoff-1`, `top-signoff-1` |
 | power-sequence netlist simulation | no unknown at top outputs and flops | 12 of 12 items pass, 9,537 top flops known at every sample, every quad after power-on matches the reference model (final netlists of both levels) | `make check-power-sequence` on `top-final-2`, `slice-route-2` |
 | no unknown control output after reset | four-state simulation | none (top RTL, slice RTL, slice netlist) | `make check-reset` |
 | scan shift through every chain | every flop on a chain | 40 chains from the top's ports, 41,055 flops (slices included), 52 of 52 checks | `make check-scan` on `slice-route-2`, `top-final-2` |
