@@ -143,10 +143,15 @@ power-sequence simulation   12 of 12 items pass, every quad after power-on
                             matches the reference model
 SLVT share                  top 7.7% (4,234 of 54,786 standard cells)
 scan shift                  52 of 52 checks, every chain of both levels
+idle power                  slice 1.4%, top 14.9% of full load (typical SPEF
+                            of the sign-off runs)
+flat timing                 setup -557.6 ps at SS (refill register into
+                            u_slice0's refill buffer), hold -47.4 / -89.9 ps
+                            at SS / FF; 583.5 ps mean insertion at SS
 ==========================  ==================================================
 
-Flat timing and idle power on the sign-off run's parasitics are given in the
-README with their runs.
+The hand-off views of both levels (``make handoff``) were written from these
+final databases.
 
 Not done
 --------
