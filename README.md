@@ -22,7 +22,9 @@ Not signed off. Both levels have been routed to GDS and through a full sign-off 
 a request valid flop that synthesis had merged for all four lanes. Its RTL was changed
 after the run, so the RTL freeze is now at commit 79f1394, which keeps one flop per lane
 (see Status), and the top has to be built again from it. The figures below name the run
-that gave them (records in `runs/`).
+that gave them (records in `runs/`). The slice was routed at commit 05e39d7 and signed off
+at ad48fca; the top was routed, signed off and checked at 9f7077b, as were the own checks
+on the final netlists.
 
 | target | limit | measured | source |
 |---|---|---|---|
