@@ -297,6 +297,7 @@ $(TOP_WORK)/checked.done: $(TOP_WORK)/place.done $(TOP_CHECK_STAMP)
 TOP_CTS_STAMP = $(call stamp,$(TOP_WORK)/stamps/cts,,\
   flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/stage_slack.tcl flow/scripts/repair_modes.tcl flow/scripts/hold_cells.tcl \
   flow/scripts/repair_bounded.tcl flow/scripts/cts_slices.tcl flow/scripts/top_cts_prepare.tcl flow/scripts/top_clock_trim.tcl \
+  flow/scripts/top_clock_trunks.tcl flow/scripts/top_clock_levels.tcl \
   $(TOP_CONFIG):'$(CTS_SETTINGS)')
 TOP_ROUTE_STAMP = $(call stamp,$(TOP_WORK)/stamps/route,,\
   flow/scripts/grt_report.tcl flow/scripts/top_grt_repair.tcl flow/scripts/top_grt_report.tcl \

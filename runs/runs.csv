@@ -80,3 +80,12 @@ slice-eco-6,vtc_slice,slice-route-4 database; flow at da0b0d5 (extraction in its
 slice-eco-7,vtc_slice,slice-route-4 database; flow at fdaf1bf (every signal wire routed again),ECO clean in the router (0 violations in its first round; 28 min at 12 threads); final and GDS,+2.0 (ECO stage's extraction),0.0,17.7 / 4.1,0,0 (router),7058 (cells),59.8,slice_eco.rst
 slice-signoff-5,vtc_slice,slice-eco-7 final database and GDS,full sign-off run at 10 jobs: every check passes; fail only on the three stale pending rows (routing; drc; lvs) and the record,+2.0,,met / +3.9,0,0,7058 (cells),59.8,slice_eco.rst
 slice-signoff-6,vtc_slice,as slice-signoff-5 with the stale rows removed; --record,SIGNOFF PASS (28 passed; port skew 25.5 ps; clock slew 40.6 ps; IR 0.285%; power 32.1 mW),+2.0,0.0,+17.7 / +3.9,0,0,7058 (cells),59.8,slice_eco.rst
+top-place-12,vtc_top,RTL f2cb52d; slice views from the clock tree database of this machine's slice rebuild (SLICE_VIEW_SOURCE=cts),placement (checks pass),-50.0 (func SDC; l2_rsp_tag[4] into the activity unit),-543.6 (func SDC),13.6 / -9.3 (func SDC),not routed,not routed,,,top_clock_trunks.rst
+top-place-t1,vtc_top,trial: as top-place-12 with the activity unit's 16 enable registers FIRM beside l2_rsp_valid through global placement,placement,-230.2 (func SDC),-2788.1 (func SDC),12.8 / -7.4 (func SDC),not routed,not routed,,,top_clock_trunks.rst
+top-place-t2,vtc_top,trial: as top-place-12 with the L2 return term ORed in last in the RTL (equivalent at every register and output); not kept,placement,-65.5 (func SDC),-712.0 (func SDC),12.7 / -6.3 (func SDC),not routed,not routed,,,top_clock_trunks.rst
+top-cts-t9,vtc_top,trial on the top-place-12 database: hand-built trunks; gates at their registers; no repair,clock tree (latest group 708.0 ps SS; groups -42.4 to +31.1 ps SS after 1014 level buffers),not read,,not read,not routed,not routed,,,top_clock_trunks.rst
+top-cts-t10,vtc_top,as t9 with the gates in a block at their trunk's end,clock tree (a cloned gate left 260 registers without a tree at 1350.8 ps SS),not read,,not read,not routed,not routed,,,top_clock_trunks.rst
+top-cts-t11,vtc_top,as t10 with a buffer after each root gate,clock tree (slice 0's branch trunk end 275.7 ps SS against 351.3; clone as t10),not read,,not read,not routed,not routed,,,top_clock_trunks.rst
+top-cts-t12,vtc_top,as t11 with the gates FIRM while the tree is built,clock tree (latest group 704.2 ps SS; groups -47.0 to +16.2 ps SS and -27.0 to +23.8 ps FF after 1131 level buffers),-485.0 (before repair),-71579.7 (before repair),-121.2 / -103.7 (before repair),not routed,not routed,,,top_clock_trunks.rst
+top-cts-t13,vtc_top,as t12 with a buffer after each gate (the committed scripts),clock tree (latest group 728.1 ps SS; groups -46.7 to +13.9 ps SS and -27.9 to +22.5 ps FF after 1146 level buffers),-510.9 (before repair),-75427.1 (before repair),-294.6 / -214.2 (before repair),not routed,not routed,,,top_clock_trunks.rst
+top-cts-t14,vtc_top,as t13 with the gates at their registers,clock tree (latest group 837.1 ps SS; groups -129.0 to +19.4 ps SS after 1604 level buffers),not read,,not read,not routed,not routed,,,top_clock_trunks.rst

@@ -100,7 +100,9 @@ foreach sram_pin $::sram_clock_pins {
   incr sram_index
 }
 # slice clocks (top only)
-if { [llength $::slice_clock_pins] > 0 } {
+if { [info exists ::trunk_ends] } {
+  source [file join [file dirname [info script]] top_clock_levels.tcl]
+} elseif { [llength $::slice_clock_pins] > 0 } {
   source [file join [file dirname [info script]] cts_slices.tcl]
 }
 

@@ -56,3 +56,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 puts "top_cts_prepare: $moved register-group gates at the mean place of their registers"
+
+if { [env_var_exists_and_non_empty CTS_TRUNK_STEP] } {
+  source [file join [file dirname [info script]] top_clock_trunks.tcl]
+}

@@ -91,13 +91,17 @@ export SKIP_REPORT_METRICS = 0
 # clock tree
 # As in the slice: the parking SRAMs come off the root before the tree is
 # built, and repair waits for the SDC with the port budgets at the built
-# tree's mean arrival. The slices' root gates and the centre's gates stand
-# beside the clock pin, and each slice's own gates at the tap of its branch.
+# tree's mean arrival. The slices' root gates stand beside the clock pin,
+# and buffered trunks with a buffer every CTS_TRUNK_STEP um run from there to
+# the centre, to each slice's clock pin and to each branch, whose gates stand
+# in a block at the trunk's end. Without CTS_TRUNK_STEP the tree builder
+# builds the whole tree as in top-cts-t6.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 30
 export PRE_CTS_TCL = $(VTC_SCRIPTS)/top_cts_prepare.tcl
 export CTS_TRIM_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_TRUNK_STEP = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VTC_SCRIPTS)/cts_repair.tcl
 export CTS_REPAIR_TCL = $(VTC_SCRIPTS)/repair_bounded.tcl
