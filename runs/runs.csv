@@ -89,3 +89,9 @@ top-cts-t11,vtc_top,as t10 with a buffer after each root gate,clock tree (slice 
 top-cts-t12,vtc_top,as t11 with the gates FIRM while the tree is built,clock tree (latest group 704.2 ps SS; groups -47.0 to +16.2 ps SS and -27.0 to +23.8 ps FF after 1131 level buffers),-485.0 (before repair),-71579.7 (before repair),-121.2 / -103.7 (before repair),not routed,not routed,,,top_clock_trunks.rst
 top-cts-t13,vtc_top,as t12 with a buffer after each gate (the committed scripts),clock tree (latest group 728.1 ps SS; groups -46.7 to +13.9 ps SS and -27.9 to +22.5 ps FF after 1146 level buffers),-510.9 (before repair),-75427.1 (before repair),-294.6 / -214.2 (before repair),not routed,not routed,,,top_clock_trunks.rst
 top-cts-t14,vtc_top,as t13 with the gates at their registers,clock tree (latest group 837.1 ps SS; groups -129.0 to +19.4 ps SS after 1604 level buffers),not read,,not read,not routed,not routed,,,top_clock_trunks.rst
+slice-place-11,vtc_slice,"rebuild on a new machine from committed files (RTL 539a178; flow at db2bc92, whose slice stages equal those of fdaf1bf)",placement (checks pass),+0.1 (ideal clocks; func SDC),0.0,-30.3 / -40.9 (ideal clocks),not routed,not routed,,,slice_eco.rst
+slice-cts-8,vtc_slice,slice-place-11 database,clock tree (6177 hold buffers; as slice-cts-7),-10.7,-11.5,25.2 / 7.3,not routed,not routed,,,slice_eco.rst
+slice-grt-9,vtc_slice,slice-cts-8 database,global route (0 overflow); passes the route gate,-13.8,-499.3,21.9 / 0.6,0,not routed,,,slice_eco.rst
+slice-route-5,vtc_slice,slice-grt-9 database,detailed route clean (0 violations after 5 passes in 1 h 35 min at 8 threads),,,,0,0 (router),,,slice_eco.rst
+slice-eco-8,vtc_slice,slice-route-5 database; every signal wire routed again,ECO clean in the router in its first round; final and GDS,+2.0 (ECO stage's extraction),0.0,17.7 / 4.1,0,0 (router),,,slice_eco.rst
+slice-signoff-7,vtc_slice,slice-eco-8 final database and GDS; full run at 12 jobs (26 min) with --record,SIGNOFF PASS (28 passed; port skew 25.5 ps; clock slew 40.6 ps; IR 0.285%; power 32.1 mW),+2.0,0.0,+17.7 / +3.9,0,0,,,slice_eco.rst

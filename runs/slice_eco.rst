@@ -73,4 +73,25 @@ queue entry's scan input. The SLVT share is 11.0% and the scan shift passes
 corner a session, with the registers' mean insertion delay at 225.3 ps (SS),
 168.3 ps (TT) and 136.0 ps (FF). The top has not been rebuilt on them.
 
+Rebuild on a new machine
+------------------------
+
+The machine was replaced, and ``make slice-final`` rebuilt the slice from
+committed files at 8 threads. Every stage gave the same figures as before:
+``slice-cts-8`` -10.7 ps with 6,177 hold buffers, ``slice-grt-9`` -13.8 ps
+without overflow, ``slice-route-5`` clean after 5 passes in 1 h 35 min, and
+``slice-eco-8`` clean in its first round::
+
+    eco: route round 1 clean
+    slow: setup WNS 2.0 ps, TNS 0.0 ps (0 endpoints), hold WNS 17.7 ps (0 endpoints)
+    fast: setup WNS 215.0 ps, TNS 0.0 ps (0 endpoints), hold WNS 4.1 ps (0 endpoints)
+
+The full sign-off run on it (``slice-signoff-7``, 12 jobs, 26 minutes) ends::
+
+    SIGNOFF PASS vtc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the figures of ``slice-signoff-6`` (setup +2.0 ps, hold +3.9 ps, port
+skew 25.5 ps, clock slew 40.6 ps, IR 0.285%, 32.1 mW). The views were not
+written again from it in this pass.
+
 .. image:: slice_eco7.png

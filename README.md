@@ -19,10 +19,15 @@ texel pins along the south edge.
 
 Not signed off as a whole. The slice is signed off: `signoff run signoff/vtc_slice.toml`
 gives SIGNOFF PASS on the database of `slice-eco-7` (run `slice-signoff-6`, flow at commit
-fdaf1bf). The top is not: its RTL gained a clamp register at each slice (commit f2cb52d),
-and it was judged at placement (`top-place-11`) and in clock tree trials without repair
-(`top-cts-t1` to `t6`), but not routed again, so its routed figures below are still those
-of `top-signoff-1`. The figures name the run that gave them (records in `runs/`).
+fdaf1bf), and a rebuild from committed files on a new machine gave the same figures and
+SIGNOFF PASS again (`slice-eco-8`, run `slice-signoff-7`, flow at commit db2bc92). The top is not: its RTL gained a clamp register at each slice (commit f2cb52d),
+and it was judged at placement (`top-place-11`, `top-place-12`) and in clock tree trials
+without repair (`top-cts-t1` to `t14`), but not routed again, so its routed figures below
+are still those of `top-signoff-1`. The clock tree now has hand-built trunks (commit
+db2bc92): the latest register group comes 728.1 ps after the port at SS, against about
+1,000 ps before, and the groups lie within -46.7 to +13.9 ps of it, but paths into the
+clock gates' enables still miss by up to 498 ps before repair (`top-cts-t13`,
+`runs/top_clock_trunks.rst`). The figures name the run that gave them (records in `runs/`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -35,7 +40,7 @@ of `top-signoff-1`. The figures name the run that gave them (records in `runs/`)
 | top cells (estimate corrected to 40,000) | ceiling 80,000 | 39,539 at synthesis with 4 slices and 2 SRAMs (RTL 00f0f17) | `top-place-9` |
 | slice utilization and outline | 54%, 1.5:1 | 54.8%, 109.24 x 162.81 um (fixed at RTL freeze) | `slice-place-7` |
 | top outline | 2.5:1 | 541.3 x 216.3 um | `top-place-7` |
-| timing in every mode at SS and FF with OCV | slack >= 0 | slice +2.0 ps setup at SS, +3.9 ps hold at FF (signed off); top -321.1 ps setup at SS (func, slices_off), +219.3 ps in scan_shift, hold -29.4 / -89.9 ps at SS / FF (open, older RTL, without the ECO); the placed top of the current RTL misses -83.4 ps at SS (ideal clocks) | `slice-signoff-6`; `top-signoff-1` on `top-final-2`; `top-place-11` |
+| timing in every mode at SS and FF with OCV | slack >= 0 | slice +2.0 ps setup at SS, +3.9 ps hold at FF (signed off); top -321.1 ps setup at SS (func, slices_off), +219.3 ps in scan_shift, hold -29.4 / -89.9 ps at SS / FF (open, older RTL, without the ECO); the placed top of the current RTL misses -50.0 ps at SS (ideal clocks, slice views from the slice's clock tree database) | `slice-signoff-6`, `slice-signoff-7`; `top-signoff-1` on `top-final-2`; `top-place-12` |
 | flat timing across the hierarchy | slack >= 0 | setup -557.6 ps at SS (top to slice, the refill bus), -91.6 ps inside a slice; hold -47.4 ps at SS, -89.9 ps at FF (open); insertion delay 583.5 ps mean at SS over all register clock pins, top and slice registers within 4.1 ps at the means | `make check-flat-timing` on `slice-signoff-1`, `top-signoff-1` |
 | SLVT share | <= 28% at each level | slice 11.0%, top 7.7% (both final) | `scripts/slvt_share.py` on `slice-eco-7`; `make check-slvt` on `top-final-2` |
 | static IR drop at the workload's power (1.25x peak) | 0.3% slice, 2.1% top (0.375%, 2.625%) | slice 0.285% on VDD_TX and on VSS, at the tag SRAM `u_bank.g_tag[3]`; top VDD 2.63% on the previous grid (open); new top grid estimated at 1.95% (VDD), 1.77% (VDD_TX), 1.79% (VSS) at placement, not yet judged by sign-off | `slice-signoff-6`; `top-signoff-1`; estimate of `top-grid-2` |
