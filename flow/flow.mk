@@ -244,7 +244,7 @@ TOP_FLOORPLAN_STAMP = $(call stamp,$(TOP_WORK)/stamps/floorplan,,\
   $(TOP_CONFIG):'$(FLOORPLAN_SETTINGS)|TOP_.*')
 TOP_PLACE_STAMP = $(call stamp,$(TOP_WORK)/stamps/place,,\
   flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/top_clamps.tcl \
-  flow/scripts/top_global_place.tcl flow/scripts/top_place_resize.tcl $(TOP_CONFIG):'$(PLACE_SETTINGS)')
+  flow/scripts/top_global_place.tcl flow/scripts/top_branch_registers.tcl flow/scripts/top_place_resize.tcl $(TOP_CONFIG):'$(PLACE_SETTINGS)')
 TOP_CHECK_STAMP = $(call stamp,$(TOP_WORK)/stamps/check,,\
   flow/scripts/check_placed.tcl flow/scripts/placed_timing.tcl flow/scripts/check_logs.sh \
   $(wildcard sdc/vtc_top_*.sdc))

@@ -44,3 +44,5 @@ foreach slice [$block getInsts] {
   }
 }
 puts "top_clamps: [llength $::slice_clamps] clamps placed at their slice pins"
+
+source [file join [file dirname [info script]] top_branch_registers.tcl]

@@ -2,10 +2,11 @@
 # The tree builder nested a full tree under each gate, so the result buffer
 # slots sat 20 cells and about 1,000 ps below the port (top-cts-t6). Here the
 # upper levels are built by hand: one buffer at the port feeds the four slice
-# root gates and a trunk to the centre's registers, and each root gate feeds
-# a trunk to its slice's clock pin and another to the mean place of its
-# branch. The tree builder then builds only the trees under the trunk ends and
-# under the other gates, and top_clock_levels.tcl balances them afterwards.
+# root gates, a trunk to the centre's registers and trunks to the centre's
+# gates, and each root gate feeds a trunk to its slice's clock pin, one to its
+# branch's registers and trunks to its branch's gates. The tree builder then
+# builds only the trees under the trunk ends and under the gates, and
+# top_clock_levels.tcl balances them afterwards.
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -83,12 +84,17 @@ proc split_loads { end loads } {
       lappend registers $pin
     }
   }
-  lappend ::hub_nets [[$end findITerm Y] getNet]
-  move_loads $registers [lindex $::hub_nets end]
+  if { [llength $registers] > 0 } {
+    lappend ::hub_nets [[$end findITerm Y] getNet]
+    move_loads $registers [lindex $::hub_nets end]
+  }
   if { [llength $gates] > 0 } {
     lassign [$end getLocation] x y
-    set gate_end [trunk_buffer $x $y]
-    [$gate_end findITerm A] connect [[$end findITerm A] getNet]
+    set gate_end $end
+    if { [llength $registers] > 0 } {
+      set gate_end [trunk_buffer $x $y]
+      [$gate_end findITerm A] connect [[$end findITerm A] getNet]
+    }
     move_loads $gates [[$gate_end findITerm Y] getNet]
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
     set index 0
@@ -100,6 +106,27 @@ proc split_loads { end loads } {
       incr index
     }
   }
+}
+
+# Gates stand in blocks at the mean place of their registers, where
+# top_cts_prepare.tcl put them, one block for each square of one trunk step
+# that holds gates, each block at the end of its own trunk from the driver.
+# One block for the whole centre left the L2 response registers at the east
+# edge 404 ps below their gate, and one block for a whole branch left the
+# slots of bank 3 345 ps below theirs (top-cts-t16 and t15).
+proc gate_blocks { net from_x from_y gates label } {
+  set squares {}
+  foreach pin $gates {
+    lassign [[$pin getInst] getLocation] x y
+    dict lappend squares "[expr { $x / $::trunk_step }] [expr { $y / $::trunk_step }]" $pin
+  }
+  dict for {square pins} $squares {
+    lassign [mean_place $pins] x y
+    set end [trunk_to $net $from_x $from_y $x $y]
+    lappend ::trunk_ends "$label [join $square ,]" $end
+    split_loads $end $pins
+  }
+  return [dict size $squares]
 }
 
 # port buffer and root
@@ -129,18 +156,39 @@ set root_net [[$root findITerm Y] getNet]
 move_loads $gate_pins $root_net
 
 # centre
-lassign [mean_place $centre_loads] centre_x centre_y
+set centre_registers {}
+set centre_gates {}
+foreach pin $centre_loads {
+  if { [string match ICG* [[[$pin getInst] getMaster] getName]] } {
+    lappend centre_gates $pin
+  } else {
+    lappend centre_registers $pin
+  }
+}
+lassign [mean_place $centre_registers] centre_x centre_y
 set centre_end [trunk_to $root_net $port_x $root_y $centre_x $centre_y]
 set ::hub_nets {}
 set ::trunk_ends [list free $centre_end]
-split_loads $centre_end $centre_loads
-puts "top_clock_trunks: centre trunk of $::trunk_buffers buffers to [llength $centre_loads] loads"
+split_loads $centre_end $centre_registers
+set blocks [gate_blocks $root_net $port_x $root_y $centre_gates free]
+puts "top_clock_trunks: centre trunks of $::trunk_buffers buffers to [llength $centre_registers] registers\
+  and [llength $centre_gates] gates in $blocks blocks"
 
 # branches and slice pins
+# A branch's registers lie beside its slice on up to three sides
+# (top_branch_registers.tcl). Its ungated registers take a trunk of their
+# own, and its gates stand in blocks as in the centre.
 foreach {pin net} $::slice_clock_pins gate $root_gates {
-  set branch_loads [loads_of $net]
+  set registers {}
+  set gates {}
+  foreach load [loads_of $net] {
+    if { [string match ICG* [[[$load getInst] getMaster] getName]] } {
+      lappend gates $load
+    } else {
+      lappend registers $load
+    }
+  }
   lassign [$gate getLocation] gate_x gate_y
-  lassign [mean_place $branch_loads] branch_x branch_y
   set first $::trunk_buffers
 
   # An ICGx1 drove both trunks with a 220 ps slew (top-cts-t10), and the gate
@@ -148,16 +196,20 @@ foreach {pin net} $::slice_clock_pins gate $root_gates {
   set gate_buffer [trunk_buffer $gate_x $gate_y]
   [$gate_buffer findITerm A] connect $net
   set net [[$gate_buffer findITerm Y] getNet]
-  set branch_end [trunk_to $net $gate_x $gate_y $branch_x $branch_y]
-  lappend ::trunk_ends [$gate getName] $branch_end
-  split_loads $branch_end $branch_loads
+  if { [llength $registers] > 0 } {
+    lassign [mean_place $registers] branch_x branch_y
+    set branch_end [trunk_to $net $gate_x $gate_y $branch_x $branch_y]
+    lappend ::trunk_ends [$gate getName] $branch_end
+    split_loads $branch_end $registers
+  }
+  set blocks [gate_blocks $net $gate_x $gate_y $gates [$gate getName]]
 
   set pin_box [$pin getBBox]
   set slice_end [trunk_to $net $gate_x $gate_y [$pin_box xMin] [$pin_box yMin]]
   $pin connect [[$slice_end findITerm Y] getNet]
   lappend ::trunk_ends [[$pin getInst] getName] $slice_end
   puts "top_clock_trunks: [[$pin getInst] getName] branch and pin trunks of [expr { $::trunk_buffers - $first }] buffers,\
-    [llength $branch_loads] branch loads"
+    [llength $registers] registers and [llength $gates] gates in $blocks blocks"
 }
 set ::trunk_slice_pins $::slice_clock_pins
 set ::slice_clock_pins {}

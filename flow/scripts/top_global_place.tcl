@@ -1,4 +1,4 @@
-# Global placement hook of the top: scan chains, then the clamps set free
+# Global placement hook of the top: scan chains, then the held cells set free
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # The clamps were FIRM only so that global placement built around them.
@@ -10,3 +10,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "top_global_place: $released clamps released for legalization"
+
+foreach register $::branch_held {
+  $register setPlacementStatus PLACED
+}
+puts "top_global_place: [llength $::branch_held] branch registers released for legalization"

@@ -69,9 +69,11 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # placement
-# Clamps sit at their slice's pins through global placement. Repair before
-# legalization buffers long wires and works to margins, since the placement
-# estimate of a net that crosses a slice is under half its global route.
+# Clamps sit at their slice's pins through global placement, and so do the
+# branch registers that take or drive a slice pin, just outside the clamps.
+# Repair before legalization buffers long wires and works to margins, since
+# the placement estimate of a net that crosses a slice is under half its
+# global route.
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(VTC_SCRIPTS)/top_clamps.tcl
 export POST_GLOBAL_PLACE_TCL = $(VTC_SCRIPTS)/top_global_place.tcl
@@ -93,9 +95,10 @@ export SKIP_REPORT_METRICS = 0
 # built, and repair waits for the SDC with the port budgets at the built
 # tree's mean arrival. The slices' root gates stand beside the clock pin,
 # and buffered trunks with a buffer every CTS_TRUNK_STEP um run from there to
-# the centre, to each slice's clock pin and to each branch, whose gates stand
-# in a block at the trunk's end. Without CTS_TRUNK_STEP the tree builder
-# builds the whole tree as in top-cts-t6.
+# the centre's registers, to each slice's clock pin and to each branch's
+# registers. Gates stand in blocks at their registers, one block and one
+# trunk for each square of CTS_TRUNK_STEP um. Without CTS_TRUNK_STEP the
+# tree builder builds the whole tree as in top-cts-t6.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 30
