@@ -109,8 +109,8 @@ proc level_count { corners } {
 
 set block [ord::get_db_block]
 
-# The gates were FIRM only while the tree was built.
-foreach inst $::trunk_gates {
+# The gates and trunk buffers were FIRM only while the tree was built.
+foreach inst $::trunk_fixed {
   $inst setPlacementStatus PLACED
 }
 

@@ -246,15 +246,17 @@ lappend clock_nets [$hclk_net getName]
 
 detailed_placement
 
-# The tree builder clones a gate whose registers lie in groups far apart, and
+# The tree builder clones a driver whose loads lie in groups far apart, and
 # with a list of nets it builds no tree under the clone (260 registers on the
-# net of clone_1_u_l2_port.u_response_gate in top-cts-t10). It leaves fixed
-# gates alone.
-set ::trunk_gates {}
+# net of clone_1_u_l2_port.u_response_gate in top-cts-t10). A clone of a
+# trunk's end also misses the level buffers put in front of that end, which
+# left u_l2_port.g_fill[2].filled 237 ps early (top-cts-11). It leaves fixed
+# cells alone, so the gates and the trunk buffers are FIRM while it runs.
+set ::trunk_fixed {}
 foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
+  if { [string match ICG* [[$inst getMaster] getName]] || [string match clktrunk_* [$inst getName]] } {
     $inst setPlacementStatus FIRM
-    lappend ::trunk_gates $inst
+    lappend ::trunk_fixed $inst
   }
 }
 
