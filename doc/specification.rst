@@ -665,6 +665,40 @@ with such an event while ``gate_enable[i]`` and ``scan_en`` are both low. Every
 bench run executes them. With the texel term taken out of ``work_ahead`` (a
 local edit), 11 of the 12 bench runs stopped on ``branch_texel``.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+Each branch register that takes a slice output through its clamp, or drives
+a slice input, is placed just outside the clamps of that pin, on the slice
+edge that holds it. On each branch that is 1,580 of the 1,631 flops: result
+slots, crossbar and miss FIFO entries on the inner edge, fill registers on
+the north edge and the texel FIFO on the south edge.
+
+The upper levels of the tree are built by the flow's own scripts. One
+buffer at the clock pin drives the four root gates beside it and the trunks
+of the centre column. Trunks with a BUFx12 every 60 um run from there to the
+centre's ungated registers, and from each root gate to its slice's clock
+pin and to its branch's ungated registers. Every other clock gate stands with
+the gates whose registers lie in the same 60 um square, in a block at the end
+of its own trunk. The tree builder builds only the trees below the trunk ends
+and below the gates. Every group (the registers below one gate, the ungated
+registers of the centre or of a branch, or one slice, counted at its pin's
+arrival plus its view's insertion delay) is then brought to the latest group
+with BUFx4 cells in front of its trunk end or its gate.
+
+The tree is built to the latest group's insertion delay, which is set by the
+longest trunk, the one to the texel FIFO under slice 3. In ``top-cts-11``
+that is 570.4 ps at SS and 350.6 ps at FF, and every group mean lies within
+-34.2 to +19.9 ps of it at SS and -31.3 to +15.8 ps at FF. Between a branch's
+ungated registers and the centre's the means differ by at most 17 ps at SS
+and 33 ps at FF, and each slice's internal registers sit 4 to 7 ps after the
+centre's at SS and 10 to 21 ps before them at FF. Within a group the tree
+builder leaves a larger spread (the activity unit's enable registers come
+140 ps before the mean of all registers at SS), and paths into a gate's
+enable lose the tree below the gate, 180 to 280 ps. These are estimates on
+placement parasitics and the typical-only SRAM views. The run record on
+branch registers and gate blocks gives the trials behind this structure.
+
 Resets in the top
 ~~~~~~~~~~~~~~~~~
 

@@ -95,3 +95,16 @@ slice-grt-9,vtc_slice,slice-cts-8 database,global route (0 overflow); passes the
 slice-route-5,vtc_slice,slice-grt-9 database,detailed route clean (0 violations after 5 passes in 1 h 35 min at 8 threads),,,,0,0 (router),,,slice_eco.rst
 slice-eco-8,vtc_slice,slice-route-5 database; every signal wire routed again,ECO clean in the router in its first round; final and GDS,+2.0 (ECO stage's extraction),0.0,17.7 / 4.1,0,0 (router),,,slice_eco.rst
 slice-signoff-7,vtc_slice,slice-eco-8 final database and GDS; full run at 12 jobs (26 min) with --record,SIGNOFF PASS (28 passed; port skew 25.5 ps; clock slew 40.6 ps; IR 0.285%; power 32.1 mW),+2.0,0.0,+17.7 / +3.9,0,0,,,slice_eco.rst
+top-place-t3,vtc_top,trial: RTL f2cb52d; slice views from slice-eco-8's final database; branch registers held beside their slice pins through global placement; pin placement of top-place-12,placement,-64.1 (func SDC; l2_rsp_valid into the activity unit),-804.0 (func SDC),13.5 / -6.1 (func SDC),not routed,not routed,,,top_branch_registers.rst
+top-place-13,vtc_top,RTL f2cb52d; slice views from slice-eco-8's final database; flow at 1d772b8 from synthesis at 8 threads,placement (checks pass),-83.9 (func SDC; l2_rsp_valid into the activity unit),-1014.6 (func SDC),14.4 / -6.6 (func SDC),not routed,not routed,,,top_branch_registers.rst
+top-cts-t15,vtc_top,trial on the top-place-t3 database: clock scripts of db2bc92; no repair,clock tree (latest group 684.2 ps SS; 1031 level buffers),-542.0 (before repair),-72962.0 (before repair),-383.8 / -227.3 (before repair),not routed,not routed,,,top_branch_registers.rst
+top-cts-t16,vtc_top,as t15 with a gate block for each side of each slice,clock tree (latest group 605.7 ps SS; 798 level buffers),-525.2 (before repair),-46882.1 (before repair),-312.8 / -173.7 (before repair),not routed,not routed,,,top_branch_registers.rst
+top-cts-t17,vtc_top,as t15 with a gate block for each 60 um square in the centre and on the branches (flow at 1d772b8),clock tree (latest group 571.1 ps SS; groups -21.7 to +20.2 ps SS and -24.6 to +16.6 ps FF after 643 level buffers),-702.8 (before repair),-51346.4 (before repair),-259.9 / -142.9 (before repair),not routed,not routed,,,top_branch_registers.rst
+top-cts-t18,vtc_top,as t17 with the resizer's repair of electrical rules after the gates are moved,clock tree (as t17),-519.6 (before repair),-49642.0 (before repair),-247.9 / -133.6 (before repair),not routed,not routed,,,top_branch_registers.rst
+top-cts-t19,vtc_top,as t18 with the buffers in front of each moved gate's enable taken off before that repair (flow at ba3a73c),clock tree (latest group 571.1 ps SS; 643 level buffers),-296.0 (before repair),-50020.2 (before repair),-247.9 / -133.6 (before repair),not routed,not routed,,,top_branch_registers.rst
+top-cts-t20,vtc_top,as t19 without the buffer after each gate and with clusters of 24 sinks within 40 um; not kept,clock tree (latest group 627.0 ps SS; 986 level buffers),-299.9 (before repair),-66640.0 (before repair),-304.0 / -164.0 (before repair),not routed,not routed,,,top_branch_registers.rst
+top-cts-t21,vtc_top,as t19 with clusters of 24 sinks within 40 um; not kept,clock tree (latest group 571.1 ps SS; 641 level buffers),-281.7 (before repair),-55761.0 (before repair),-248.5 / -132.2 (before repair),not routed,not routed,,,top_branch_registers.rst
+top-cts-10,vtc_top,top-place-13 database; flow at 1d772b8 with its bounded repair,clock tree and repair (latest group 570.4 ps SS; 631 level buffers; 13862 hold buffers),-438.6 (after repair; -683.2 before),-12225.6,-77.0 / -50.3,not routed,not routed,,,top_branch_registers.rst
+top-cts-11,vtc_top,top-place-13 database; flow at ba3a73c with its bounded repair,clock tree and repair (latest group 570.4 ps SS; 629 level buffers; 13768 hold buffers),-164.2 (after repair; -317.4 before),-8308.3,-62.6 / -64.0,not routed,not routed,,,top_branch_registers.rst
+top-grt-10,vtc_top,top-cts-11 database,global route (0 overflow; 20.7% of resources; 9 min 50 s); stopped in its repair after 12 min to rebuild the tree,,,,0,not routed,,,top_branch_registers.rst
+top-cts-t22,vtc_top,as t19 with the trunk buffers FIRM while the tree builder runs (flow at 8813d2e),clock tree (latest group 564.9 ps SS; 661 level buffers; no trunk buffer cloned),-229.9 (before repair),-40557.9 (before repair),-101.2 / -102.5 (before repair),not routed,not routed,,,top_branch_registers.rst

@@ -20,14 +20,16 @@ texel pins along the south edge.
 Not signed off as a whole. The slice is signed off: `signoff run signoff/vtc_slice.toml`
 gives SIGNOFF PASS on the database of `slice-eco-7` (run `slice-signoff-6`, flow at commit
 fdaf1bf), and a rebuild from committed files on a new machine gave the same figures and
-SIGNOFF PASS again (`slice-eco-8`, run `slice-signoff-7`, flow at commit db2bc92). The top is not: its RTL gained a clamp register at each slice (commit f2cb52d),
-and it was judged at placement (`top-place-11`, `top-place-12`) and in clock tree trials
-without repair (`top-cts-t1` to `t14`), but not routed again, so its routed figures below
-are still those of `top-signoff-1`. The clock tree now has hand-built trunks (commit
-db2bc92): the latest register group comes 728.1 ps after the port at SS, against about
-1,000 ps before, and the groups lie within -46.7 to +13.9 ps of it, but paths into the
-clock gates' enables still miss by up to 498 ps before repair (`top-cts-t13`,
-`runs/top_clock_trunks.rst`). The figures name the run that gave them (records in `runs/`).
+SIGNOFF PASS again (`slice-eco-8`, run `slice-signoff-7`, flow at commit db2bc92). The top is not:
+its RTL gained a clamp register at each slice (commit f2cb52d), and it has been judged at
+placement and clock tree, but not routed again, so its routed figures below are still
+those of `top-signoff-1`. Its branch registers are now placed beside their slice pins and
+its clock gates in blocks at their registers, each block at the end of its own trunk
+(commits 1d772b8 to 8813d2e). The latest register group comes 570.4 ps after the port at
+SS, against 728.1 ps before, and after the tree's repair the top misses by 164.2 ps at SS
+and meets setup at FF, with hold at -62.6 / -64.0 ps (`top-cts-11`, flow SDC); the trial
+of the last fix gained another 66 ps before repair (`top-cts-t22`). Record:
+`runs/top_branch_registers.rst`. The figures name the run that gave them (records in `runs/`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -40,14 +42,14 @@ clock gates' enables still miss by up to 498 ps before repair (`top-cts-t13`,
 | top cells (estimate corrected to 40,000) | ceiling 80,000 | 39,539 at synthesis with 4 slices and 2 SRAMs (RTL 00f0f17) | `top-place-9` |
 | slice utilization and outline | 54%, 1.5:1 | 54.8%, 109.24 x 162.81 um (fixed at RTL freeze) | `slice-place-7` |
 | top outline | 2.5:1 | 541.3 x 216.3 um | `top-place-7` |
-| timing in every mode at SS and FF with OCV | slack >= 0 | slice +2.0 ps setup at SS, +3.9 ps hold at FF (signed off); top -321.1 ps setup at SS (func, slices_off), +219.3 ps in scan_shift, hold -29.4 / -89.9 ps at SS / FF (open, older RTL, without the ECO); the placed top of the current RTL misses -50.0 ps at SS (ideal clocks, slice views from the slice's clock tree database) | `slice-signoff-6`, `slice-signoff-7`; `top-signoff-1` on `top-final-2`; `top-place-12` |
+| timing in every mode at SS and FF with OCV | slack >= 0 | slice +2.0 ps setup at SS, +3.9 ps hold at FF (signed off); top -321.1 ps setup at SS (func, slices_off), +219.3 ps in scan_shift, hold -29.4 / -89.9 ps at SS / FF (open, older RTL, without the ECO); the top of the current RTL misses -83.9 ps at SS when placed (ideal clocks) and -164.2 ps at SS after the clock tree's repair, hold -62.6 / -64.0 ps (flow SDC, placement parasitics, slice views of `slice-eco-8`) | `slice-signoff-6`, `slice-signoff-7`; `top-signoff-1` on `top-final-2`; `top-place-13`, `top-cts-11` |
 | flat timing across the hierarchy | slack >= 0 | setup -557.6 ps at SS (top to slice, the refill bus), -91.6 ps inside a slice; hold -47.4 ps at SS, -89.9 ps at FF (open); insertion delay 583.5 ps mean at SS over all register clock pins, top and slice registers within 4.1 ps at the means | `make check-flat-timing` on `slice-signoff-1`, `top-signoff-1` |
-| SLVT share | <= 28% at each level | slice 11.0%, top 7.7% (both final) | `scripts/slvt_share.py` on `slice-eco-7`; `make check-slvt` on `top-final-2` |
+| SLVT share | <= 28% at each level | slice 11.0%, top 7.7% (both final) | `scripts/slvt_share.py` on `slice-eco-7` and `slice-eco-8`; `make check-slvt` on `top-final-2` |
 | static IR drop at the workload's power (1.25x peak) | 0.3% slice, 2.1% top (0.375%, 2.625%) | slice 0.285% on VDD_TX and on VSS, at the tag SRAM `u_bank.g_tag[3]`; top VDD 2.63% on the previous grid (open); new top grid estimated at 1.95% (VDD), 1.77% (VDD_TX), 1.79% (VSS) at placement, not yet judged by sign-off | `slice-signoff-6`; `top-signoff-1`; estimate of `top-grid-2` |
 | idle standard-cell power | <= 15% of full load | slice 1.4%, top 14.9% (final netlists, typical extracted parasitics, SRAMs left out) | `make check-idle-power` on `slice-signoff-1`, `top-signoff-1` |
 | power-sequence netlist simulation | no unknown at top outputs and flops | 12 of 12 items pass, 9,537 top flops known at every sample, every quad after power-on matches the reference model (final netlists of both levels) | `make check-power-sequence` on `top-final-2`, `slice-route-2` |
 | no unknown control output after reset | four-state simulation | none (top RTL, slice RTL, slice netlist) | `make check-reset` |
-| scan shift through every chain | every flop on a chain | 40 chains from the top's ports, 41,055 flops (slices included), 52 of 52 checks; the slice alone 8 chains, 10 of 10 checks on its signed-off database | `make check-scan` on `slice-route-2`, `top-final-2`; `scripts/scan_shift.py` on `slice-eco-7` |
+| scan shift through every chain | every flop on a chain | 40 chains from the top's ports, 41,055 flops (slices included), 52 of 52 checks; the slice alone 8 chains, 10 of 10 checks on its signed-off database | `make check-scan` on `slice-route-2`, `top-final-2`; `scripts/scan_shift.py` on `slice-eco-7` and `slice-eco-8` |
 
 Testbench figures come from `signoff run --only bench` on the RTL. Slack uses the SRAMs'
 typical-only views with a 10% derate, so every timing figure is an estimate.
@@ -108,18 +110,20 @@ the unchanged wires, stopped at 515 markers on the slice (`slice-eco-6`) and is 
 checks on that database: SLVT share 11.0%, scan shift 10 of 10. The slice's views were
 written again from it.
 
-Open at the top: the RTL now has a clamp register at each slice, which removed the clamp
-paths from the placed top's misses (`top-place-10` -99.6 ps, `top-place-11` -83.4 ps at
-16 endpoints from `l2_rsp_valid` into the activity unit, ideal clocks). The clock tree
-with the slice branches is not closed: in six trials without repair the top's registers
-sat at 800 to 1,000 ps of insertion delay at SS, and setup missed by 517.5 ps before repair
-in the best of them (`top-cts-t6`, record `runs/top_clamps_and_tree.rst`). The top was
-therefore not routed again, and the routed figures of `top-signoff-1` (setup, hold, port
-skew, clock slew, slew and capacitance, IR on the old grid) stand. The top's mutant score
-is 24 of 30 against 26; none of the six survivors shows at the ports (verification
-document, section Mutants). Also open: the uneven-stream throughput (0.961; a six-block
-refill buffer reached one block a cycle in simulation but needs a new slice), flat
-timing, idle power after repair and the power sequence on final netlists. Earlier records
+Open at the top (records `runs/top_clock_trunks.rst` and `runs/top_branch_registers.rst`):
+the clock tree is built from trunks, with the branch registers beside their slices and
+the gates at their registers, and the groups are balanced within about 35 ps at SS and FF.
+The tree's repair leaves two classes of setup misses at SS, the L2 return into the
+activity unit's gate enables (about -165 ps, a 500 ps input budget into registers whose
+clock comes early in the centre's tree) and the paths into gate enables, which lose the
+tree below their gate. Hold repair adds about 13,800 buffers, and the worst hold endpoints
+are scan inputs fed from another clock group. The top was therefore not routed again, and the routed figures of
+`top-signoff-1` (setup, hold, port skew, clock slew, slew and capacitance, IR on the old
+grid) stand. The top's mutant score is 24 of 30 against 26; none of the six survivors
+shows at the ports (verification document, section Mutants). Also open: the
+uneven-stream throughput (0.961; a six-block refill buffer reached one block a cycle in
+simulation but needs a new slice), flat timing, idle power after repair and the power
+sequence on final netlists. Earlier records
 are in `runs/slice_second_pass.rst`, `runs/top_grid.rst`, `runs/top_repair.rst`,
 `runs/top_branch_clocks.rst`, `runs/first_full_pass.rst`, `runs/views_and_top_tree.rst`
 and `runs/top_route_and_signoff.rst`.
