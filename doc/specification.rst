@@ -687,17 +687,18 @@ arrival plus its view's insertion delay) is then brought to the latest group
 with BUFx4 cells in front of its trunk end or its gate.
 
 The tree is built to the latest group's insertion delay, which is set by the
-longest trunk, the one to the texel FIFO under slice 3. In ``top-cts-11``
-that is 570.4 ps at SS and 350.6 ps at FF, and every group mean lies within
--34.2 to +19.9 ps of it at SS and -31.3 to +15.8 ps at FF. Between a branch's
-ungated registers and the centre's the means differ by at most 17 ps at SS
-and 33 ps at FF, and each slice's internal registers sit 4 to 7 ps after the
-centre's at SS and 10 to 21 ps before them at FF. Within a group the tree
-builder leaves a larger spread (the activity unit's enable registers come
-140 ps before the mean of all registers at SS), and paths into a gate's
-enable lose the tree below the gate, 180 to 280 ps. These are estimates on
-placement parasitics and the typical-only SRAM views. The run record on
-branch registers and gate blocks gives the trials behind this structure.
+longest trunks, those to the branches of slices 0 and 3. In ``top-cts-12``
+that is 565.0 ps at SS and 374.9 ps at FF, and every group mean lies within
+-17.7 to +31.7 ps of it at SS and -43.7 to +0.2 ps at FF. Between a branch's
+ungated registers and the centre's the means differ by at most 24 ps at SS
+and 24 ps at FF, and each slice's internal registers sit 30 to 32 ps after
+the centre's at SS and between 9 ps before and 2 ps after them at FF. Within
+a group the tree builder leaves a larger spread (the activity unit's enable
+registers come 148 ps before the mean of all registers at SS), and paths into
+a gate's enable lose the tree below the gate, 180 to 280 ps. These are
+estimates on placement parasitics and the typical-only SRAM views. The run
+record on branch registers and gate blocks gives the trials behind this
+structure.
 
 Resets in the top
 ~~~~~~~~~~~~~~~~~

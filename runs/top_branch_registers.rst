@@ -180,6 +180,22 @@ t19     -296.0 ps            +13.4 ps             -247.9 ps           -133.6 ps
 t22     -229.9 ps            +18.1 ps             -101.2 ps           -102.5 ps
 ======  ===================  ===================  ==================  ==================
 
+``top-cts-12`` is the committed flow at 8813d2e on the same placement:
+
+===========  ===================  ===================  ==================  ==================  ============
+Run          setup SS             setup FF             hold SS             hold FF             hold buffers
+===========  ===================  ===================  ==================  ==================  ============
+top-cts-12   -244.0 / -176.0 ps   +2.8 / +9.5 ps       -145.3 / -58.9 ps   -114.2 / -80.5 ps   13,289
+===========  ===================  ===================  ==================  ==================  ============
+
+Its latest group is slice 3's ungated branch registers, at 565.0 ps at SS and
+374.9 ps at FF, and the groups lie within -17.7 to +31.7 ps at SS and -43.7
+to +0.2 ps at FF. After repair the L2 return into the activity unit is the
+worst class (-173.4 ps, 11 of the 12 worst endpoints; the activity registers'
+clock comes at 461.4 ps against a mean of 609.6 ps), then the L2 response
+gate's enable (-125.2 ps). The worst hold endpoints are scan inputs
+(-80.5 ps at FF into ``u_texel_join.g_lane[0].u_fifo.count[1]``).
+
 The global route of ``top-cts-11`` (``top-grt-10``) ended with no overflow
 (20.7% of the resources used, 1,062,077 um of wire in 9 min 50 s), but its
 repair was stopped after 12 minutes, at 24,000 of the 62,658 nets of its

@@ -25,10 +25,10 @@ its RTL gained a clamp register at each slice (commit f2cb52d), and it has been 
 placement and clock tree, but not routed again, so its routed figures below are still
 those of `top-signoff-1`. Its branch registers are now placed beside their slice pins and
 its clock gates in blocks at their registers, each block at the end of its own trunk
-(commits 1d772b8 to 8813d2e). The latest register group comes 570.4 ps after the port at
-SS, against 728.1 ps before, and after the tree's repair the top misses by 164.2 ps at SS
-and meets setup at FF, with hold at -62.6 / -64.0 ps (`top-cts-11`, flow SDC); the trial
-of the last fix gained another 66 ps before repair (`top-cts-t22`). Record:
+(commits 1d772b8 to 8813d2e). The latest register group comes 565.0 ps after the port at
+SS, against 728.1 ps before, and after the tree's repair the top misses by 176.0 ps at SS
+(the L2 return into the activity unit) and meets setup at FF, with hold at -58.9 / -80.5 ps
+at SS / FF (`top-cts-12`, flow SDC, placement parasitics). Record:
 `runs/top_branch_registers.rst`. The figures name the run that gave them (records in `runs/`).
 
 | target | limit | measured | source |
@@ -42,7 +42,7 @@ of the last fix gained another 66 ps before repair (`top-cts-t22`). Record:
 | top cells (estimate corrected to 40,000) | ceiling 80,000 | 39,539 at synthesis with 4 slices and 2 SRAMs (RTL 00f0f17) | `top-place-9` |
 | slice utilization and outline | 54%, 1.5:1 | 54.8%, 109.24 x 162.81 um (fixed at RTL freeze) | `slice-place-7` |
 | top outline | 2.5:1 | 541.3 x 216.3 um | `top-place-7` |
-| timing in every mode at SS and FF with OCV | slack >= 0 | slice +2.0 ps setup at SS, +3.9 ps hold at FF (signed off); top -321.1 ps setup at SS (func, slices_off), +219.3 ps in scan_shift, hold -29.4 / -89.9 ps at SS / FF (open, older RTL, without the ECO); the top of the current RTL misses -83.9 ps at SS when placed (ideal clocks) and -164.2 ps at SS after the clock tree's repair, hold -62.6 / -64.0 ps (flow SDC, placement parasitics, slice views of `slice-eco-8`) | `slice-signoff-6`, `slice-signoff-7`; `top-signoff-1` on `top-final-2`; `top-place-13`, `top-cts-11` |
+| timing in every mode at SS and FF with OCV | slack >= 0 | slice +2.0 ps setup at SS, +3.9 ps hold at FF (signed off); top -321.1 ps setup at SS (func, slices_off), +219.3 ps in scan_shift, hold -29.4 / -89.9 ps at SS / FF (open, older RTL, without the ECO); the top of the current RTL misses -83.9 ps at SS when placed (ideal clocks) and -176.0 ps at SS after the clock tree's repair, hold -58.9 / -80.5 ps (flow SDC, placement parasitics, slice views of `slice-eco-8`) | `slice-signoff-6`, `slice-signoff-7`; `top-signoff-1` on `top-final-2`; `top-place-13`, `top-cts-12` |
 | flat timing across the hierarchy | slack >= 0 | setup -557.6 ps at SS (top to slice, the refill bus), -91.6 ps inside a slice; hold -47.4 ps at SS, -89.9 ps at FF (open); insertion delay 583.5 ps mean at SS over all register clock pins, top and slice registers within 4.1 ps at the means | `make check-flat-timing` on `slice-signoff-1`, `top-signoff-1` |
 | SLVT share | <= 28% at each level | slice 11.0%, top 7.7% (both final) | `scripts/slvt_share.py` on `slice-eco-7` and `slice-eco-8`; `make check-slvt` on `top-final-2` |
 | static IR drop at the workload's power (1.25x peak) | 0.3% slice, 2.1% top (0.375%, 2.625%) | slice 0.285% on VDD_TX and on VSS, at the tag SRAM `u_bank.g_tag[3]`; top VDD 2.63% on the previous grid (open); new top grid estimated at 1.95% (VDD), 1.77% (VDD_TX), 1.79% (VSS) at placement, not yet judged by sign-off | `slice-signoff-6`; `top-signoff-1`; estimate of `top-grid-2` |
@@ -112,11 +112,11 @@ written again from it.
 
 Open at the top (records `runs/top_clock_trunks.rst` and `runs/top_branch_registers.rst`):
 the clock tree is built from trunks, with the branch registers beside their slices and
-the gates at their registers, and the groups are balanced within about 35 ps at SS and FF.
+the gates at their registers, and the group means are balanced within about 45 ps at SS and FF.
 The tree's repair leaves two classes of setup misses at SS, the L2 return into the
-activity unit's gate enables (about -165 ps, a 500 ps input budget into registers whose
-clock comes early in the centre's tree) and the paths into gate enables, which lose the
-tree below their gate. Hold repair adds about 13,800 buffers, and the worst hold endpoints
+activity unit's gate enables (-173.4 ps, a 500 ps input budget into registers whose
+clock comes 148 ps early in the centre's tree) and the paths into gate enables, which lose the
+tree below their gate. Hold repair adds about 13,300 buffers, and the worst hold endpoints
 are scan inputs fed from another clock group. The top was therefore not routed again, and the routed figures of
 `top-signoff-1` (setup, hold, port skew, clock slew, slew and capacitance, IR on the old
 grid) stand. The top's mutant score is 24 of 30 against 26; none of the six survivors
