@@ -109,3 +109,4 @@ top-cts-11,vtc_top,top-place-13 database; flow at ba3a73c with its bounded repai
 top-grt-10,vtc_top,top-cts-11 database,global route (0 overflow; 20.7% of resources; 9 min 50 s); stopped in its repair after 12 min to rebuild the tree,,,,0,not routed,,,top_branch_registers.rst
 top-cts-t22,vtc_top,as t19 with the trunk buffers FIRM while the tree builder runs (flow at 8813d2e),clock tree (latest group 564.9 ps SS; 661 level buffers; no trunk buffer cloned),-229.9 (before repair),-40557.9 (before repair),-101.2 / -102.5 (before repair),not routed,not routed,,,top_branch_registers.rst
 top-cts-12,vtc_top,top-place-13 database; flow at 8813d2e with its bounded repair,clock tree and repair (latest group 565.0 ps SS; 734 level buffers; 13289 hold buffers),-176.0 (after repair; -244.0 before),-7362.2,-58.9 / -80.5,not routed,not routed,,,top_branch_registers.rst
+top-grt-11,vtc_top,top-cts-12 database,global route (0 overflow; 22.96% of resources; 12 min 51 s); stopped in its design rule repair after 45 min (23000 of 62276 nets),,,,0,not routed,,,top_branch_registers.rst

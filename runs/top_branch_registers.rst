@@ -204,6 +204,12 @@ the tree inserts about 13,800 buffers. The worst hold endpoints are scan
 inputs whose previous flop sits in another clock group, since the chains are
 stitched by place and not by group; that count was not split by endpoint.
 
+The global route of ``top-cts-12`` (``top-grt-11``) also ended with no
+overflow (22.96% of the resources used, 12 min 51 s). Its design rule repair
+reached 23,000 of 62,276 nets in 35 minutes and then stood for 10 minutes
+with no new line in the log, so it was stopped. The repair at global route,
+and any timing after it, was not read on the current tree.
+
 .. image:: top_cts_t17.png
 
 Picture: slot 0 of bank 3 (green) in the channel beside slice 3, the texel
