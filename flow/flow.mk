@@ -133,7 +133,7 @@ $(SLICE_WORK)/synth.done: $(SLICE_SYNTH_STAMP)
 	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_WORK)/synth.v
 	touch $@
 
-$(SLICE_WORK)/outline.mk: $(SLICE_WORK)/synth.done flow/scripts/outline.tcl
+$(SLICE_WORK)/outline.mk: $(SLICE_WORK)/synth.done $(SLICE_FLOORPLAN_STAMP)
 	ODB=$(SLICE_RESULTS)/1_synth.odb OUTLINE=$@ UTILIZATION=0.54 ASPECT=1.5 MARGIN=1.08 \
 	  $(OPENROAD) -exit -no_init flow/scripts/outline.tcl | tee $(SLICE_WORK)/outline.log
 
@@ -267,7 +267,7 @@ $(TOP_WORK)/synth.done: $(SLICE_WORK)/abstract.done $(TOP_SYNTH_STAMP)
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 	touch $@
 
-$(TOP_WORK)/outline.mk: $(SLICE_WORK)/abstract.done flow/scripts/top_outline.tcl $(TOP_FLOORPLAN_STAMP)
+$(TOP_WORK)/outline.mk: $(SLICE_WORK)/abstract.done $(TOP_FLOORPLAN_STAMP)
 	$(TOP_ORFS) SLICE_LEF=$(SLICE_WORK)/abstract/vtc_slice.lef OUTLINE=$@ \
 	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/top_outline.tcl > $(TOP_WORK)/outline.log 2>&1
 	grep -q "top outline" $(TOP_WORK)/outline.log
