@@ -376,7 +376,10 @@ the return tag {bank[1:0], tracker entry[2:0]}. The credit counter keeps the
 rules of *Ports and registers*, section L2 port. Credit pulses and returns are
 registered at the east edge, and a return then loads the fill register of
 bank ``l2_rsp_tag[4:3]``, which raises that bank's ``fill_valid`` and drives
-``fill_entry`` and ``fill_data`` to all four slices.
+``fill_entry`` and ``fill_data`` to all four slices. The return registers'
+clock gate is open while any return is owed (see *Slice clock branches*), so
+the return link meets only register inputs, and between returns the data
+and tag registers take words that no valid qualifies.
 
 Texel join
 ~~~~~~~~~~
@@ -651,13 +654,19 @@ Result arbiter  any slot of bank i valid, or ``bank_rsp_valid[i]``         picks
 Sequencer       a block of lane i in the last two decoder stages, the      ``refill_valid[i]`` and the refill credit
                 hold register or parking, a parked read of lane i,
                 ``refill_valid[i]``, ``refill_credit[i]``
-L2 port         bank i's miss FIFO holding or receiving a miss, and        FIFO pops and the fill register
-                ``l2_rsp_valid`` with ``l2_rsp_tag[4:3]`` = i at the port
+L2 port         bank i's miss FIFO holding or receiving a miss, or a       FIFO pops and the fill register
+                return owed to bank i
 Texel join      lane i's texel FIFO holding or receiving a footprint       FIFO pops and ``lane_tex_credit``
 ==============  =========================================================  ==========================================
 
-Note that the L2 return tag reaches the enable registers in its own cycle,
-after its 500 ps input delay. Assertions in ``vtc_top``
+A return is owed to bank i from the edge that sends its miss to the L2 until
+the edge after the return is registered, and a 5-bit count for each bank
+(``owed``, reset by ``rst_n`` alone like the L2) keeps that term. The return
+itself never reaches the enable registers. On the clock tree of top-cts-12
+the path from ``l2_rsp_tag`` through the enable register to the root gate at
+the north edge needed 130 ps more than its 1.4 cycles. The count also opens
+the branch for a return to a miss sent before a slice reset.
+Assertions in ``vtc_top``
 (``g_branch_check[i].branch_request``, ``branch_crossbar``, ``branch_result``,
 ``branch_refill``, ``branch_l2``, ``branch_texel`` and ``branch_events``) list
 the events that change each unit's branch registers, and fail in any cycle
@@ -676,29 +685,29 @@ the north edge and the texel FIFO on the south edge.
 
 The upper levels of the tree are built by the flow's own scripts. One
 buffer at the clock pin drives the four root gates beside it and the trunks
-of the centre column. Trunks with a BUFx12 every 60 um run from there to the
-centre's ungated registers, and from each root gate to its slice's clock
-pin and to its branch's ungated registers. Every other clock gate stands with
-the gates whose registers lie in the same 60 um square, in a block at the end
-of its own trunk. The tree builder builds only the trees below the trunk ends
-and below the gates. Every group (the registers below one gate, the ungated
-registers of the centre or of a branch, or one slice, counted at its pin's
-arrival plus its view's insertion delay) is then brought to the latest group
-with BUFx4 cells in front of its trunk end or its gate.
+of the centre column. Trunks with a BUFx12 every 60 um run from there to
+each 60 um square of the centre's ungated registers, and from each root gate
+to its slice's clock pin and to its branch's ungated registers. Every other
+clock gate stands with the gates whose registers lie in the same 60 um
+square, in a block at the end of its own trunk. The tree builder builds only
+the trees below the trunk ends and below the gates. Every group (the
+registers below one gate, one square of the centre's ungated registers, the
+ungated registers of a branch, or one slice, counted at its pin's arrival
+plus its view's insertion delay) is then brought to the latest group with up
+to 24 BUFx4 cells in front of its trunk end or its gate.
 
 The tree is built to the latest group's insertion delay, which is set by the
-longest trunks, those to the branches of slices 0 and 3. In ``top-cts-12``
-that is 565.0 ps at SS and 374.9 ps at FF, and every group mean lies within
--17.7 to +31.7 ps of it at SS and -43.7 to +0.2 ps at FF. Between a branch's
-ungated registers and the centre's the means differ by at most 24 ps at SS
-and 24 ps at FF, and each slice's internal registers sit 30 to 32 ps after
-the centre's at SS and between 9 ps before and 2 ps after them at FF. Within
-a group the tree builder leaves a larger spread (the activity unit's enable
-registers come 148 ps before the mean of all registers at SS), and paths into
+longest trunks, those to the branches of slices 0 and 3. In ``top-cts-t24``
+that is 574.1 ps at SS and 379.9 ps at FF, and every group mean lies within
+-24.1 to +31.2 ps of it at SS and -58.0 to +0.1 ps at FF. With the centre's
+ungated registers as one group (``top-cts-12``), a branch's ungated registers
+and the centre's differed by at most 24 ps at SS and FF, each slice's
+internal registers sat 30 to 32 ps after the centre's at SS, and the
+centre's own tree spread over 100.9 ps, which the squares replace. Paths into
 a gate's enable lose the tree below the gate, 180 to 280 ps. These are
 estimates on placement parasitics and the typical-only SRAM views. The run
-record on branch registers and gate blocks gives the trials behind this
-structure.
+records on branch registers and gate blocks and on the L2 return path give
+the trials behind this structure.
 
 Resets in the top
 ~~~~~~~~~~~~~~~~~
@@ -715,7 +724,8 @@ restarts at 0 after power-up, and a top that still owed it 7 would park block
 A few flops must keep working through a slice reset and follow ``rst_n``
 alone: the root gate enables and their hold counters, which stay open through
 the reset steps of a power sequence, and the L2 credit counter, the
-``l2_req_valid`` register, the east return register and the stall event.
+``l2_req_valid`` register, the east return register, the counts of returns
+owed and the stall event.
 
 The root gate enables reset to 1, so the branch registers take the reset from
 the second edge of a core reset on and may hold anything until then at

@@ -40,6 +40,8 @@ module vtc_l2_port
 );
 
   localparam int MISS_W = ENTRY_W + LINE_ADDR_W;
+  // Eight misses a bank, and eight more for each slice reset that the L2 has not yet answered
+  localparam int OWED_W = 5;
 
   logic [LANES-1:0][MISS_W-1:0]  head;
   logic [LANES-1:0]              empty;
@@ -54,6 +56,7 @@ module vtc_l2_port
   logic [LANES-1:0]              fill_next;
   logic                          credit_return;
   logic                          response_valid;
+  logic                          response_owed;
   logic [L2_TAG_W-1:0]           response_tag;
   logic [LINE_W-1:0]             response_data;
 
@@ -127,10 +130,44 @@ module vtc_l2_port
     l2_req_data <= {requester, selected_bank, selected};
   end
 
+  // returns owed to each bank
+  // A bank's branch stays open while the L2 owes it a return, so that the fill register
+  // loads. Waking on the return itself would put the port, the enable register and the
+  // root gate into one 1.4-cycle path across the die. The count follows rst_n, as the
+  // L2 does, so it also covers returns for misses sent before a slice reset.
+  logic [LANES-1:0][OWED_W-1:0] owed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= '0;
+    end else begin
+      for (int bank = 0; bank < LANES; bank++) begin
+        owed[bank] <= owed[bank]
+                    + OWED_W'(send && (selected_bank == 2'(bank)))
+                    - OWED_W'(response_valid && (response_tag[4:3] == 2'(bank)));
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < LANES; bank++) begin : g_owed_check
+    always @(negedge clk) begin
+      if (rst_n) begin
+        owed_range: assert (!(send && (selected_bank == 2'(bank)) && (owed[bank] == '1))
+                            && !(response_valid && (response_tag[4:3] == 2'(bank)) && (owed[bank] == '0)))
+          else $error("bank %0d: returns owed out of range", bank);
+      end
+    end
+  end
+
   // returns, registered at the edge
+  // The gate opens while any return is owed, not on l2_rsp_valid itself, whose
+  // path from the port to the gate's enable missed setup by 192 ps at SS (top-cts-t23).
+  // Between returns the registers take words that no valid qualifies.
+  assign response_owed = owed != '0;
+
   vtc_clock_gate u_response_gate (
     .clk(clk),
-    .enable(l2_rsp_valid),
+    .enable(response_owed),
     .scan_en(scan_en),
     .gated_clk(response_clk)
   );
@@ -178,10 +215,8 @@ module vtc_l2_port
   end
 
   // activity
-  // A bank's fill register loads in the cycle after its return is registered at the east
-  // edge, so the branch opens on the return at the port itself.
   for (genvar bank = 0; bank < LANES; bank++) begin : g_wake
-    assign wake_bank[bank] = ~empty[bank] | miss_valid[bank] | (l2_rsp_valid & (l2_rsp_tag[4:3] == 2'(bank)));
+    assign wake_bank[bank] = ~empty[bank] | miss_valid[bank] | (owed[bank] != '0);
   end
 
   assign idle = &empty & ~l2_req_valid & ~response_valid & ~|fill_valid;

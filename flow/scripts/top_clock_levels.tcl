@@ -1,7 +1,8 @@
 # Balance of the top's clock groups after the trees under the trunks
-# A group is the registers below one gate, the free registers of the centre
-# or of a branch, or the registers inside one slice, whose clock pin is timed
-# with the insertion delay written beside the slice's views. Every group is
+# A group is the registers below one gate, one square of the centre's free
+# registers, the free registers of a branch, or the registers inside one
+# slice, whose clock pin is timed with the insertion delay written beside
+# the slice's views. Every group is
 # brought to the latest one with BUFx4 cells in front of its trunk end or
 # gate, first at the trunk ends and then at the gates. A BUFx4 in front
 # of a gate adds 26.8 ps at SS and 16.0 ps at FF (top-cts-t2).
@@ -23,6 +24,13 @@ proc level_pin_arrival { pin_name } {
 
 proc level_means {} {
   set ::clock_group_cache {}
+
+  # each square of the centre's ungated registers is a group of its own
+  foreach {group end} $::trunk_ends {
+    if { [string match "centre *" $group] } {
+      dict set ::clock_group_cache [[$end findITerm Y] getNet] $group
+    }
+  }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set sums {}
@@ -94,10 +102,11 @@ proc level_delay { pin count x y } {
 }
 
 # buffers that bring a group nearest the target at both corners
+# The centre's squares beside the clock pin need up to about 18 (top-cts-t23).
 proc level_count { corners } {
   set count 0
   set best [expr { max(abs([dict get $corners slow]), abs([dict get $corners fast])) }]
-  for { set trial 1 } { $trial <= 16 } { incr trial } {
+  for { set trial 1 } { $trial <= 24 } { incr trial } {
     set worst [expr { max(abs([dict get $corners slow] + $trial * 26.8), abs([dict get $corners fast] + $trial * 16.0)) }]
     if { $worst < $best - 2.0 } {
       set best $worst

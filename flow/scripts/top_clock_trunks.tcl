@@ -165,14 +165,27 @@ foreach pin $centre_loads {
     lappend centre_registers $pin
   }
 }
-lassign [mean_place $centre_registers] centre_x centre_y
-set centre_end [trunk_to $root_net $port_x $root_y $centre_x $centre_y]
 set ::hub_nets {}
-set ::trunk_ends [list free $centre_end]
-split_loads $centre_end $centre_registers
+set ::trunk_ends {}
+
+# The centre's ungated registers also stand in squares of one trunk step,
+# each square at the end of its own trunk. Under one trunk end their tree
+# spread over 100.9 ps at SS, and the activity and texel join registers came
+# 70 to 120 ps before the port budgets' reference (top-cts-12).
+set squares {}
+foreach pin $centre_registers {
+  lassign [[$pin getInst] getLocation] x y
+  dict lappend squares "[expr { $x / $::trunk_step }] [expr { $y / $::trunk_step }]" $pin
+}
+dict for {square pins} $squares {
+  lassign [mean_place $pins] x y
+  set end [trunk_to $root_net $port_x $root_y $x $y]
+  lappend ::trunk_ends "centre [join $square ,]" $end
+  split_loads $end $pins
+}
 set blocks [gate_blocks $root_net $port_x $root_y $centre_gates free]
 puts "top_clock_trunks: centre trunks of $::trunk_buffers buffers to [llength $centre_registers] registers\
-  and [llength $centre_gates] gates in $blocks blocks"
+  in [dict size $squares] squares and [llength $centre_gates] gates in $blocks blocks"
 
 # branches and slice pins
 # A branch's registers lie beside its slice on up to three sides
