@@ -110,3 +110,14 @@ top-grt-10,vtc_top,top-cts-11 database,global route (0 overflow; 20.7% of resour
 top-cts-t22,vtc_top,as t19 with the trunk buffers FIRM while the tree builder runs (flow at 8813d2e),clock tree (latest group 564.9 ps SS; 661 level buffers; no trunk buffer cloned),-229.9 (before repair),-40557.9 (before repair),-101.2 / -102.5 (before repair),not routed,not routed,,,top_branch_registers.rst
 top-cts-12,vtc_top,top-place-13 database; flow at 8813d2e with its bounded repair,clock tree and repair (latest group 565.0 ps SS; 734 level buffers; 13289 hold buffers),-176.0 (after repair; -244.0 before),-7362.2,-58.9 / -80.5,not routed,not routed,,,top_branch_registers.rst
 top-grt-11,vtc_top,top-cts-12 database,global route (0 overflow; 22.96% of resources; 12 min 51 s); stopped in its design rule repair after 45 min (23000 of 62276 nets),,,,0,not routed,,,top_branch_registers.rst
+top-grt-12,vtc_top,top-cts-12 database; design rule repair net by net (rsz::repair_net_cmd),stopped at its first repaired net (SIGFPE in dpl::Opendp::pointOffMacro),,,,0,not routed,,,top_l2_return.rst
+top-grt-13,vtc_top,top-cts-12 database; repair_design on the 1041 nets that break a limit on the global route (every other net dont_touch),stopped after 40 min in repair (one incremental route with a full overflow scan per buffer),,,,0,not routed,,,top_l2_return.rst
+top-grt-14,vtc_top,top-cts-12 database; those nets repaired on placement estimates within 90 um (1035 buffers),stopped in the flow's incremental route after legalization (SIGSEGV in GlobalRouter::addDirtyNet),,,,0,not routed,,,top_l2_return.rst
+top-grt-15,vtc_top,top-cts-12 database; flow at d6bf462 (the same repair and a second global route),global route and repair (0 overflow; 766 slew and 4 capacitance violations left),-1162.3 (flow SDC; -471.5 func after a route of its own; -189.3 on placement estimates),-144809.5,-294.5 / -264.8,0,not routed,,,top_l2_return.rst
+top-mutants-2,vtc_top,RTL with the count of returns owed to each bank,function checks (lock design bench coverage mutants): bench 16 of 16; coverage 4 of 4; mutants 24 of 30 (bar 26) and 18 of 20 (bar 14),,,,,,,,top_l2_return.rst
+top-mutants-3,vtc_top,as top-mutants-2 with the return gate open while a return is owed,function checks (lock design bench coverage mutants): bench 16 of 16; coverage 4 of 4; mutants 24 of 30 (bar 26) and 18 of 20 (bar 14),,,,,,,,top_l2_return.rst
+top-place-t4,vtc_top,trial: RTL of top-mutants-2; the 313 registers and gates on l2_* ports held beside their pins through global placement,placement (446 slew violations and 285 long wires at resize),-393.7 (func SDC; pick_format of the result arbiter),,,not routed,not routed,,,top_l2_return.rst
+top-place-t5,vtc_top,trial: RTL of top-mutants-2,placement,-8.7 (func SDC; crossbar FIFO pointers),-13.2,13.4 / -6.3,not routed,not routed,,,top_l2_return.rst
+top-cts-t23,vtc_top,trial: top-place-t5; the centre's ungated registers in 60 um squares with a trunk each,clock tree and repair (latest group 575.5 ps SS; 773 level buffers; squares 17 to 65 ps early),-192.0 (after repair; -404.6 before),-6862.2,-219.7 / -86.5,not routed,not routed,,,top_l2_return.rst
+top-place-t6,vtc_top,trial: RTL of top-mutants-3 and the flow of top_l2_return.rst from synthesis (6 threads),placement,-0.1 (func SDC),-0.1,12.6 / -4.9,not routed,not routed,,,top_l2_return.rst
+top-cts-t24,vtc_top,trial: top-place-t6; centre squares balanced with up to 24 level buffers,clock tree and repair (latest group 574.1 ps SS; 837 level buffers; 13610 hold buffers),-113.3 (after repair; -209.2 before),-2835.4,-8.5 / -66.8,not routed,not routed,,,top_l2_return.rst

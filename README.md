@@ -21,15 +21,18 @@ Not signed off as a whole. The slice is signed off: `signoff run signoff/vtc_sli
 gives SIGNOFF PASS on the database of `slice-eco-7` (run `slice-signoff-6`, flow at commit
 fdaf1bf), and a rebuild from committed files on a new machine gave the same figures and
 SIGNOFF PASS again (`slice-eco-8`, run `slice-signoff-7`, flow at commit db2bc92). The top is not:
-its RTL gained a clamp register at each slice (commit f2cb52d), and it has been judged at
-placement and clock tree, but not routed again, so its routed figures below are still
-those of `top-signoff-1`. Its branch registers are now placed beside their slice pins and
-its clock gates in blocks at their registers, each block at the end of its own trunk
-(commits 1d772b8 to 8813d2e). The latest register group comes 565.0 ps after the port at
-SS, against 728.1 ps before, and after the tree's repair the top misses by 176.0 ps at SS
-(the L2 return into the activity unit) and meets setup at FF, with hold at -58.9 / -80.5 ps
-at SS / FF (`top-cts-12`, flow SDC, placement parasitics). Record:
-`runs/top_branch_registers.rst`. The figures name the run that gave them (records in `runs/`).
+its RTL has changed since it was last routed, so its routed figures below are still those of
+`top-signoff-1`. Its branch registers sit beside their slice pins and its clock gates in
+blocks at their registers (record `runs/top_branch_registers.rst`). Since then the L2 port
+wakes a bank's branch, and opens its return registers' gate, from a count of returns owed
+rather than from the return at the port, and the centre's ungated registers stand in clock
+squares of their own (record `runs/top_l2_return.rst`). On that RTL and flow the top misses
+by 0.1 ps at SS when placed and by 113.3 ps after the tree's repair (the request lane gates'
+enables), meets setup at FF, and holds -8.5 / -66.8 ps at SS / FF (`top-place-t6`,
+`top-cts-t24`, flow SDC, placement parasitics). Its global route completes again, but the
+paths from the branches into the centre read about 280 ps worse on the global route's wires
+than on placement estimates (`top-grt-15`), so the top has not been routed.
+The figures name the run that gave them (records in `runs/`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -110,15 +113,16 @@ the unchanged wires, stopped at 515 markers on the slice (`slice-eco-6`) and is 
 checks on that database: SLVT share 11.0%, scan shift 10 of 10. The slice's views were
 written again from it.
 
-Open at the top (records `runs/top_clock_trunks.rst` and `runs/top_branch_registers.rst`):
-the clock tree is built from trunks, with the branch registers beside their slices and
-the gates at their registers, and the group means are balanced within about 45 ps at SS and FF.
-The tree's repair leaves two classes of setup misses at SS, the L2 return into the
-activity unit's gate enables (-173.4 ps, a 500 ps input budget into registers whose
-clock comes 148 ps early in the centre's tree) and the paths into gate enables, which lose the
-tree below their gate. Hold repair adds about 13,300 buffers, and the worst hold endpoints
-are scan inputs fed from another clock group. The top was therefore not routed again, and the routed figures of
-`top-signoff-1` (setup, hold, port skew, clock slew, slew and capacitance, IR on the old
+Open at the top (records `runs/top_clock_trunks.rst`, `runs/top_branch_registers.rst` and
+`runs/top_l2_return.rst`): the clock tree is built from trunks, with the branch registers
+beside their slices, the gates at their registers and the centre's ungated registers in
+squares, and the group means are balanced within about 60 ps at SS and FF. The tree's repair
+leaves setup misses at SS in paths into gate enables, which lose the tree below their gate
+(the request lane gates at -113.3 ps), and in paths from the branches into the centre. Those
+paths read about 280 ps worse on the global route, because the slices take the lower layers
+from 61% of the die. Hold repair adds about 13,600 buffers. The top was therefore not routed
+again, and the routed figures of `top-signoff-1` (setup, hold, port skew, clock slew, slew
+and capacitance, IR on the old
 grid) stand. The top's mutant score is 24 of 30 against 26; none of the six survivors
 shows at the ports (verification document, section Mutants). Also open: the
 uneven-stream throughput (0.961; a six-block refill buffer reached one block a cycle in
