@@ -121,3 +121,4 @@ top-place-t5,vtc_top,trial: RTL of top-mutants-2,placement,-8.7 (func SDC; cross
 top-cts-t23,vtc_top,trial: top-place-t5; the centre's ungated registers in 60 um squares with a trunk each,clock tree and repair (latest group 575.5 ps SS; 773 level buffers; squares 17 to 65 ps early),-192.0 (after repair; -404.6 before),-6862.2,-219.7 / -86.5,not routed,not routed,,,top_l2_return.rst
 top-place-t6,vtc_top,trial: RTL of top-mutants-3 and the flow of top_l2_return.rst from synthesis (6 threads),placement,-0.1 (func SDC),-0.1,12.6 / -4.9,not routed,not routed,,,top_l2_return.rst
 top-cts-t24,vtc_top,trial: top-place-t6; centre squares balanced with up to 24 level buffers,clock tree and repair (latest group 574.1 ps SS; 837 level buffers; 13610 hold buffers),-113.3 (after repair; -209.2 before),-2835.4,-8.5 / -66.8,not routed,not routed,,,top_l2_return.rst
+top-grt-16,vtc_top,top-cts-t24 database (the main build's top is the trial's build folder; its stamps match d3849bc),global route and repair (0 overflow; 627 nets repaired with 638 buffers; 872 slew and 4 capacitance violations left),-1171.6 (func; flow SDC -1171.6 with 1738 endpoints; -765.8 at FF),-342048.5,-587.7 / -527.8,0,not routed,,,top_l2_return.rst

@@ -203,7 +203,18 @@ behind a BUFx6f that drives 48 fF. The slices take M1 to M5 from 61% of the
 die, so every such net goes over them on M6 and M7 or round them, and the
 placement estimate sees neither. The figure of the flow's own run (-1,162.3
 ps) also holds the incremental pass after its second route and has not been
-read path by path. The top was not routed.
+read path by path.
+
+``top-grt-16`` ran the same stage on the tree of ``top-cts-t24``: 627 nets
+break a limit on the first route (1,041 on ``top-cts-12``), 638 buffers, no
+overflow, and the first route is 7% shorter (1,112,517 against 1,197,725
+um). Its slack on the global route's parasitics is as far off: -1,171.6 ps at
+SS (1,738 endpoints) and -765.8 ps at FF, hold -587.7 / -527.8 ps, with 872
+slew and 4 capacitance violations left. Setup at FF and hold that far off at
+both corners, against +106.5 ps and -8.5 ps after the tree, point at the
+parasitics after the flow's incremental pass that follows the second route
+rather than at the netlist; that was not read path by path before this
+stop. The top was not routed.
 
 Build rules
 -----------
