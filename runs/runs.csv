@@ -122,3 +122,4 @@ top-cts-t23,vtc_top,trial: top-place-t5; the centre's ungated registers in 60 um
 top-place-t6,vtc_top,trial: RTL of top-mutants-3 and the flow of top_l2_return.rst from synthesis (6 threads),placement,-0.1 (func SDC),-0.1,12.6 / -4.9,not routed,not routed,,,top_l2_return.rst
 top-cts-t24,vtc_top,trial: top-place-t6; centre squares balanced with up to 24 level buffers,clock tree and repair (latest group 574.1 ps SS; 837 level buffers; 13610 hold buffers),-113.3 (after repair; -209.2 before),-2835.4,-8.5 / -66.8,not routed,not routed,,,top_l2_return.rst
 top-grt-16,vtc_top,top-cts-t24 database (the main build's top is the trial's build folder; its stamps match d3849bc),global route and repair (0 overflow; 627 nets repaired with 638 buffers; 872 slew and 4 capacitance violations left),-1171.6 (func; flow SDC -1171.6 with 1738 endpoints; -765.8 at FF),-342048.5,-587.7 / -527.8,0,not routed,,,top_l2_return.rst
+top-grt-t1,vtc_top,trial: top-cts-t24 database; global route alone in a session of its own (8 threads; no repair),global route (0 overflow),-554.4 (func; pick_block of the result arbiter),,-138.1 (worst of both corners),0,not routed,,,top_l2_return.rst

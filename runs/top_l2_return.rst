@@ -212,9 +212,14 @@ um). Its slack on the global route's parasitics is as far off: -1,171.6 ps at
 SS (1,738 endpoints) and -765.8 ps at FF, hold -587.7 / -527.8 ps, with 872
 slew and 4 capacitance violations left. Setup at FF and hold that far off at
 both corners, against +106.5 ps and -8.5 ps after the tree, point at the
-parasitics after the flow's incremental pass that follows the second route
-rather than at the netlist; that was not read path by path before this
-stop. The top was not routed.
+repair and the routes that follow it rather than at the tree. A global route
+of ``top-cts-t24``'s database in a session of its own, without any repair,
+reads -554.4 ps at SS and -138.1 ps hold (``top-grt-t1``), on the same paths
+from the branches into the centre (``pick_block`` from the result slots at
+-554.4 ps, the L2 request word at -468.4 ps). So the stage's repair, as it
+stands in ``top_grt_repair.tcl``, makes the global route's figure about
+600 ps worse, and its paths were not read before this stop. The top was not
+routed.
 
 Build rules
 -----------

@@ -31,8 +31,9 @@ by 0.1 ps at SS when placed and by 113.3 ps after the tree's repair (the request
 enables), meets setup at FF, and holds -8.5 / -66.8 ps at SS / FF (`top-place-t6`,
 `top-cts-t24`, flow SDC, placement parasitics). Its global route completes again, but the
 paths from the branches into the centre read about 280 ps worse on the global route's wires
-than on placement estimates (`top-grt-15`), and the stage's own figures on the current tree
-are not yet explained (-1,171.6 ps, `top-grt-16`), so the top has not been routed.
+than on placement estimates (`top-grt-15`). On the current tree a global route alone reads
+-554.4 ps at SS (`top-grt-t1`), and the stage's design rule repair and second route make it
+-1,171.6 ps (`top-grt-16`), so the top has not been routed.
 The figures name the run that gave them (records in `runs/`).
 
 | target | limit | measured | source |
