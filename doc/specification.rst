@@ -1,15 +1,15 @@
 Vanadinite-TC specification
 ===========================
 
-Vanadinite-TC is the texel cache of one texture processor. Each cycle it can
-take one pixel quad from the address unit, as four bilinear footprints, and
-hand the sixteen texels of a quad to the filter unit. Each pixel lane has a
-slice (``vtc_slice``) with a small L0 of decoded texel quads and one 8 KB bank
-of the compressed L1. The always-on top (``vtc_top``) holds what the lanes
-share: the lane-to-bank crossbar, one block decoder, the refill sequencer, the
-L2 port, the AHB-Lite registers and the power controller. The slices sit on
-the switchable rail ``VDD_TX`` and the top on ``VDD``. The kit is ASAP7 and
-the core clock runs at 1.1 GHz (909 ps).
+Vanadinite-TC is the texel cache of one texture processor. Each cycle it takes
+one pixel quad from the address unit, as four bilinear footprints, and hands
+the sixteen texels of a quad to the filter unit. Each pixel lane has a slice
+(``vtc_slice``) with a small L0 of decoded texel quads and one 8 KB bank of
+the compressed L1. The always-on top (``vtc_top``) holds what the lanes share:
+the lane-to-bank crossbar, one block decoder, the refill sequencer, the L2
+port, the AHB-Lite registers and the power controller. The slices sit on the
+switchable rail ``VDD_TX`` and the top on ``VDD``. The kit is ASAP7 and the
+core clock runs at 1.1 GHz (909 ps).
 
 The ports and registers are specified in *Ports and registers*. Sizes and
 latencies here are derived from the RTL unless a run is named, and figures
@@ -63,8 +63,8 @@ block format, 0 for BC1 and 1 for BC4. The footprint is the four texels
 t0 = (x, y), t1 = (x+1, y), t2 = (x, y+1) and t3 = (x+1, y+1), where x+1 and
 y+1 wrap modulo 4096. The address unit has already aligned the sample to the
 texel grid, so x and y may be odd. The 128-bit result of a footprint holds t0
-in [31:0], t1 in [63:32], t2 in [95:64] and t3 in [127:96]. A texel is RGBA8
-with R in [7:0], G in [15:8], B in [23:16] and A in [31:24].
+to t3 in 32-bit fields from the low bits up (t0 in [31:0], t3 in [127:96]). A
+texel is RGBA8 with R in [7:0], G in [15:8], B in [23:16] and A in [31:24].
 
 ===============  ========================================  ===================
 Unit             Address                                   Layout
@@ -90,8 +90,8 @@ L1 tag           {handle, mip, y[11:7], x[11:7]}, 26 bits
 For example, the footprint at x = 5, y = 3 covers texels in x 5 and 6 and in
 y 3 and 4. Those lie in four quads (x[11:1] of 2 and 3, y[11:1] of 1 and 2), in
 two blocks (x[11:2] = 1 with y[11:2] of 0 and 1) and in one line of bank 0. A
-footprint at x = y = 3 mod 4 touches four blocks, which is the heaviest case
-for the refill path.
+footprint at x = y = 3 mod 4 touches four blocks, the heaviest case for the
+refill path.
 
 Block decoding
 ~~~~~~~~~~~~~~
@@ -128,7 +128,7 @@ Lane lookup
 
 A footprint is looked up in the cycle it arrives from the top's request
 register. The quad tags of t0 to t3 are each compared with all ``L0_ENTRIES``
-entries, and the texels of the hits are selected. At the next edge the lane
+entries and the texels of the hits are selected. At the next edge the lane
 queue takes the address, the quad number (``lane_req_quad``), a 4-bit hit mask
 and the 128 texel bits with the hits filled in. The top sends only with a lane
 queue credit, so the lane always accepts.
@@ -145,48 +145,48 @@ equal copies of a quad, and a lookup may take either.
 Lane queue and block requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane queue has ``LANE_QUEUE_DEPTH`` (16) entries, with a write pointer
+The lane queue has ``LANE_QUEUE_DEPTH`` entries, with a write pointer
 (lookup), an issue pointer and a head. A ``lane_req_credit`` goes back to the
 top as an entry leaves at the head.
 
-The issue pointer walks the queue in order and handles one block a cycle, so an
-all-hit entry takes one issue cycle. An entry's blocks are taken in the order
-of its missing texels t0 to t3, each distinct block once. A block equal to the
-lane's most recent block request reuses that request, and the entry records the
-reuse. Any other block goes out as a new block request with the lane's next
-4-bit sequence number (wrapping) and the entry's quad number
-(``blk_req_quad``), and becomes the most recent request. A new request needs a
-crossbar credit and fewer than 16 requests outstanding, each counted from the
-cycle it is sent until its block is taken at the head. Only the most recent
-request can be reused, because the head keeps just the last block it took. If
-footprint A needs blocks k and k+1 and the next footprint needs only k, that
-footprint requests k anew.
+The issue pointer walks the queue in order, one block a cycle, and an all-hit
+entry takes one issue cycle. An entry's blocks are taken in the order of its
+missing texels t0 to t3, each distinct block once. A block equal to the lane's
+most recent block request reuses that request, and the entry records the
+reuse. Only that request can be reused, because the head keeps just the last
+block it took. For example, if footprint A needs blocks k and k+1 and the next
+footprint needs only k, that footprint requests k anew. Any other block goes
+out as a new block request with the lane's next 4-bit sequence number
+(wrapping) and the entry's quad number (``blk_req_quad``), and becomes the
+most recent request. A new request needs a crossbar credit and fewer than 16
+requests outstanding, each counted from the cycle it is sent until its block
+is taken at the head.
 
 A lane stops issuing while it is 8 or more quads ahead of the texel join,
-counted as the entries between the head and the issue pointer plus the texel
-credits in use, and registered. The limit must be larger than ``TEX_CREDITS``
+counted in a register as the entries between the head and the issue pointer
+plus the texel credits in use. The limit must be larger than ``TEX_CREDITS``
 so that the head entry can always issue.
 
 Refill buffer and head
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Refills arrive in request order into a refill buffer of ``REFILL_CREDITS`` (4)
+Refills arrive in request order into a refill buffer of ``REFILL_CREDITS``
 blocks of 512 bits. The head takes its entry's blocks in request order, one a
-cycle, a new block from the refill buffer (returning a ``refill_credit``) and a
-reused one from the 512-bit last-refill register, into which every block taken
-is then written. The head can take an all-hit entry in the cycle the issue
-pointer passes it, and an entry with misses only after that. A footprint
-leaves in the cycle of its last block if a texel credit is available, and
-moves into the output register (``lane_tex_valid``) as its queue entry frees.
-The output register also collects texels while the head waits, so
-``lane_tex_data`` changes while ``lane_tex_valid`` is 0.
+cycle, a new block from the refill buffer (returning a ``refill_credit``) and
+a reused one from the 512-bit last-refill register. Every block taken is then
+written into that register. The head can take an all-hit entry in the cycle
+the issue pointer passes it, and an entry with misses only after that. A
+footprint leaves in the cycle of its last block if a texel credit is
+available, and moves into the output register (``lane_tex_valid``) as its
+queue entry frees. The output register also collects texels while the head
+waits, so ``lane_tex_data`` changes while ``lane_tex_valid`` is 0.
 
 Bank pipeline
 ~~~~~~~~~~~~~
 
 The bank takes requests from the crossbar into an input FIFO of
-``BANK_REQ_CREDITS`` (4) entries and looks them up in three stages. The tag
-read and the 4-way compare in stage C are a critical path of the slice.
+``BANK_REQ_CREDITS`` entries and looks them up in three stages. The tag read
+and the 4-way compare in stage C are a critical path of the slice.
 
 =====  =======================================================================
 Stage  Work
@@ -225,18 +225,18 @@ any lookup in a fill cycle  moves to the retry register and repeats its lookup
 ==========================  =================================================
 
 A blocked miss must not wait in C, because only replays through C free
-entries, waiter slots and ways (a deadlock that the protocol models found, see
+entries, waiter slots and ways (a deadlock found by the protocol models, see
 *Protocol models*). Bank requests can therefore finish out of order, which is
 allowed because results carry their lane and sequence number.
 
 Tracker and fills
 ~~~~~~~~~~~~~~~~~
 
-Each bank has ``TRACKER_ENTRIES`` (8) entries and ``WAITER_ENTRIES`` (16)
-waiter slots. An allocation takes the lowest-numbered free entry and a victim
-way that no live entry has reserved, from the bank's round-robin pointer,
-which skips reserved ways. The way's valid bit is cleared at allocation, so no
-later request hits the old line, and ``miss_valid``, ``miss_entry`` and
+Each bank has ``TRACKER_ENTRIES`` entries and ``WAITER_ENTRIES`` waiter
+slots. An allocation takes the lowest-numbered free entry and a victim way
+that no live entry has reserved, from the bank's round-robin pointer, which
+skips reserved ways. The way's valid bit is cleared at allocation, so no later
+request hits the old line, and ``miss_valid``, ``miss_entry`` and
 ``miss_line`` go out. Joins and allocations take the lowest-numbered free
 waiter slot.
 
@@ -270,10 +270,10 @@ Parking (top)  two ``fakeram7_64x256``   side by side, one 512-bit decoded
                                          seq[3:0]}
 =============  ========================  =====================================
 
-The macros are single-ported, with one read or one write a cycle, and give
-their read data in the cycle after the address. The abstract gives 218 ps from
-clock to read data and 50 ps of setup and hold. Each sits behind a wrapper
-(``vtc_sram_tag``, ``vtc_sram_data``, ``vtc_sram_park``).
+The macros are single-ported and give their read data in the cycle after the
+address. The abstract gives 218 ps from clock to read data and 50 ps of setup
+and hold. Each sits behind a wrapper (``vtc_sram_tag``, ``vtc_sram_data``,
+``vtc_sram_park``).
 
 Top
 ---
@@ -285,13 +285,13 @@ Request stage
 was 1 in the cycle before and each lane has a queue credit for the next
 transfer. A transfer loads the 160-bit request register along the north edge,
 which drives ``lane_req_valid`` and ``lane_req_addr`` of all four slices and
-takes one credit from each lane. Each lane keeps its own valid flop through
-synthesis, to be placed beside its slice, because one merged flop drove every
-slice from one place (run ``top-signoff-1``, -321.1 ps into u_slice3).
+takes one credit from each lane. Each lane has its own valid flop, kept apart
+through synthesis and placed beside its slice, because one merged flop drove
+every slice from one place (run ``top-signoff-1``, -321.1 ps into u_slice3).
 
 The register also stamps the quad with a 5-bit quad number
 (``lane_req_quad``), the number of quads accepted before it since the slices
-were reset, modulo 32, which serves only to rank requests by age. A quad is in
+were reset, modulo 32. It serves only to rank requests by age. A quad is in
 flight from its transfer until it leaves the texel join, which counts the
 oldest quad in flight in the same way. At most
 ``LANE_QUEUE_DEPTH`` + ``TEX_CREDITS`` = 20 quads can be in flight, so the
@@ -300,7 +300,7 @@ number never wraps onto a live quad.
 Crossbar
 ~~~~~~~~
 
-Each lane's block requests enter a FIFO of ``BLOCK_REQ_CREDITS`` (4) entries,
+Each lane's block requests enter a FIFO of ``BLOCK_REQ_CREDITS`` entries,
 which returns a ``blk_req_credit`` as an entry leaves. The bank of a request
 is {addr[11], addr[1]} of the 36-bit block address, that is {y[3], x[3]}.
 While it holds a bank request credit, each bank takes the oldest quad among
@@ -314,22 +314,22 @@ registers.
 Result buffers and decoder arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank's results enter a result buffer of ``BANK_RSP_CREDITS`` (4) slots,
-which can leave in any order, with an age matrix for their arrival order. One
-result a cycle goes to the decoder input register. A lane is owed the first
-sequence number not yet taken into the decoder, the hold register or parking,
-and has room while its refill credits exceed its blocks in the last two
-decoder stages and the hold register. The arbiter takes
+Each bank's results enter a result buffer of ``BANK_RSP_CREDITS`` slots, which
+can leave in any order, with an age matrix for their arrival order. One result
+a cycle goes to the decoder input register. A lane is owed the first sequence
+number not yet taken into the decoder, the hold register or parking. It has
+room while its refill credits exceed its blocks in the last two decoder stages
+and the hold register. The arbiter takes
 
 #. a slot whose result is owed and whose lane has room, preferring lanes whose
    texel FIFO is empty, because the texel join waits for them,
 #. otherwise the oldest released slot of a bank, round robin over the banks.
 
-A result not yet owed is held in its slot, and released for parking only when
-the bank's four slots are full, which would stop the bank, or its lane has gone
-3 cycles without a refill, which most likely means the owed block is an L1
-miss. The marks (owed, room, released) are registered a cycle ahead of the
-pick. With the hold, the peak workload parks nothing.
+A result not yet owed is held in its slot. It is released for parking only
+when the bank's four slots are full, which would stop the bank, or when its
+lane has gone 3 cycles without a refill, which most likely means that the owed
+block is an L1 miss. The marks (owed, room, released) are registered a cycle
+ahead of the pick. With the hold, the peak workload parks nothing.
 
 Decoder
 ~~~~~~~
@@ -339,9 +339,9 @@ behind its input register. The palette arithmetic was about 35 gate levels,
 too many for one stage at 909 ps, so stage one divides the endpoint distances
 and stage two finishes the palette. For BC1 stage one computes
 t = (abs(e1 - e0) + 1) / 3, and for BC4 a quotient and remainder by 7 or 5.
-Both forms were checked exhaustively
-against the formulas of the Block decoding section. Stage three selects the
-sixteen texels into the decoder output register.
+Both forms were checked exhaustively against the formulas of section Block
+decoding. Stage three selects the sixteen texels into the decoder output
+register.
 
 Sequencer and parking
 ~~~~~~~~~~~~~~~~~~~~~
@@ -362,33 +362,32 @@ register itself is never parked. A parked block is read when its lane is owed
 it and has a credit. Parked reads win the single port, so the decoder holds
 for a cycle when its block must be parked while a read goes out. Sending a
 block, or starting the read of a parked one, takes the lane's credit and
-advances its owed number. A slot is never written while full, because a
-lane's at most 16 outstanding requests differ in sequence number modulo 16.
-
-L2 port
-~~~~~~~
-
-Each bank's misses enter an L2 miss FIFO of ``L2_MISS_FIFO_DEPTH`` (8)
-entries, which cannot overflow because each of the bank's eight tracker
-entries sends one miss. A round-robin arbiter sends one miss a cycle, only with
-an L2 credit, through the ``l2_req_valid`` and ``l2_req_data`` registers, with
-the return tag {bank[1:0], tracker entry[2:0]}. The credit counter keeps the
-rules of *Ports and registers*, section L2 port. Credit pulses and returns are
-registered at the east edge, and a return then loads the fill register of
-bank ``l2_rsp_tag[4:3]``, which raises that bank's ``fill_valid`` and drives
-``fill_entry`` and ``fill_data`` to all four slices. The return registers'
-clock gate is open while any return is owed (see *Slice clock branches*), so
-the return link meets only register inputs, and between returns the data
-and tag registers take words that no valid qualifies.
+advances its owed number.
 
 Texel join
 ~~~~~~~~~~
 
-Each lane has a texel FIFO of ``TEX_CREDITS`` (4) entries. ``tex_valid`` is 1
+Each lane has a texel FIFO of ``TEX_CREDITS`` entries. ``tex_valid`` is 1
 when all four FIFOs hold an entry, and ``tex_data`` comes from the four FIFO
 heads. A transfer pops all four, returns a ``lane_tex_credit`` to each slice
 and advances the oldest quad in flight, so quads leave in the order they were
 accepted.
+
+L2 port
+~~~~~~~
+
+Each bank's misses enter an L2 miss FIFO of ``L2_MISS_FIFO_DEPTH`` entries,
+which cannot overflow because each of the bank's eight tracker entries sends
+one miss. A round-robin arbiter sends one miss a cycle, only with an L2
+credit, through the ``l2_req_valid`` and ``l2_req_data`` registers, with the
+return tag {bank[1:0], tracker entry[2:0]}. The credit counter follows
+*Ports and registers*, section L2 port. Credit pulses and returns are
+registered at the east edge. A return then loads the fill register of bank
+``l2_rsp_tag[4:3]``, which raises that bank's ``fill_valid`` and drives
+``fill_entry`` and ``fill_data`` to all four slices. The return registers'
+clock gate is open while any return is owed (section Slice clock branches), so
+the return link meets only register inputs. Between returns the data and tag
+registers take words that no valid qualifies.
 
 Clamps
 ~~~~~~
@@ -397,31 +396,29 @@ Each slice output passes a clamp (``vtc_clamp``, an AND2 wrapper) opened by
 ``~slice_clamp | scan_en``, and valids, requests and data all clamp to 0.
 ``slice_clamp`` is one register for each slice, placed at that slice and
 loaded with the same next value as the power controller's ``clamp``, so that
-each enable tree spans one slice's edges rather than the die. The clamps of the
-control outputs (``busy``, the credits, the valids and the events) are left out
-of timing from their enable (section Budgets), and the assertion
-``clamp_quiet`` checks that those outputs are 0 whenever a clamp opens or
-closes outside a core reset. For the
-texel, crossbar, result and L2 miss FIFOs the register behind the clamp is the
-FIFO entry itself, because a separate clamp register would make the all-hit
-latency 5 cycles. The scalar outputs (credits, ``busy``, events) each get a
-plain clamp register. Each top-to-slice signal comes from a top register that
-holds 0 while the slices are in reset.
+each enable tree spans one slice's edges rather than the die. The clamps of
+the control outputs (``busy``, the credits, the valids and the events) are not
+timed from their enable (section Budgets). For the texel, crossbar, result and
+L2 miss FIFOs the register behind the clamp is the FIFO entry itself, because
+a separate clamp register would make the all-hit latency 5 cycles. The scalar
+outputs (credits, ``busy``, events) each get a plain clamp register. Each
+top-to-slice signal comes from a top register that holds 0 while the slices
+are in reset.
 
 Registers and the clock crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The AHB-Lite slave lives on ``hclk``, and the registers it reaches live on
-``clk`` and are reset by ``rst_n`` alone. Each access crosses by a four-phase
-request and acknowledge handshake through ``vtc_sync`` synchronisers. The
-slave holds the address, the write flag and the used write data bits in
-``hclk`` registers while the request is high, and the register block holds the
-read data in a ``clk`` register while the acknowledge is high.
+The AHB-Lite slave is on ``hclk`` and the registers it reaches are on ``clk``.
+Each access crosses by a four-phase request and acknowledge handshake through
+``vtc_sync`` synchronisers. The slave holds the address, the write flag and
+the used write data bits in ``hclk`` registers while the request is high, and
+the register block holds the read data in a ``clk`` register while the
+acknowledge is high.
 
-After a fabric reset or an access given up, the acknowledge of an old request
+After a fabric reset or an abandoned access, the acknowledge of an old request
 may still be on its way, so the slave starts no new request until it has seen
 the synchronised acknowledge low for four cycles in a row. After a core reset
-the register block keeps its alive flag (``core_alive``) low for 16 ``clk``
+the register block holds its alive flag (``core_alive``) low for 16 ``clk``
 cycles, so that ``hclk`` sees even a one-cycle core reset. While the slave
 sees the flag low it answers ERROR, gives up any waiting access and withdraws
 its request, so a request from before the reset is never served after it.
@@ -466,13 +463,13 @@ Throughput and credit loops
 ---------------------------
 
 The unit must carry four footprints a cycle on L0 hits, and one block refill a
-cycle across the unit under the peak workload (every lane missing L0, every
-refill hitting L1). The locked goals are ``bench_hit_footprints_per_cycle`` of
-at least 3.99 and ``bench_refill_blocks_per_cycle`` of at least 0.99.
+cycle under the peak workload (every lane missing L0, every refill hitting
+L1). The locked goals are ``bench_hit_footprints_per_cycle`` of at least 3.99
+and ``bench_refill_blocks_per_cycle`` of at least 0.99.
 
-Each link across the slice boundary is credit based, and carries one transfer
-a cycle with as many credits as its loop is long. A returned credit counts in
-the cycle it reaches the sender's register.
+Every link across the slice boundary is credit based. It carries one transfer
+a cycle with as many credits as its loop is long, and a returned credit counts
+in the cycle it reaches the sender's register.
 
 =============  ===================================================  ======  ==============================
 Link           Loop, from the cycle the credit is spent (0)         Length  Credits
@@ -497,15 +494,15 @@ Refill         sequencer decides, refill bus register (1), refill   4       4 (`
 
 The spare credit on the texel and block request links covers a lane that runs
 a cycle ahead in the join and a lost arbitration round. The lane queue needs
-only 5 entries for the hit rate, and has 16 to keep accepting hits behind an
-L0 miss for the 18 cycles of an L1 hit and to match the lane's 16 outstanding
+only 5 entries for the hit rate. It has 16 to keep accepting hits behind an L0
+miss for the 18 cycles of an L1 hit, and to match the lane's 16 outstanding
 block requests. With 4 refill credits one lane alone can take a block a cycle
-(design review, case S4), as the uneven stream needs. There lane 0 sits at
-x = y = 3 mod 4 and needs four blocks a footprint while the others need one,
-seven blocks a quad (bench run ``uneven``).
+(design review, case S4), as the uneven stream needs. In that stream (bench
+run ``uneven``) lane 0 sits at x = y = 3 mod 4 and needs four blocks a
+footprint while the others need one, seven blocks a quad.
 
 A parked block costs a write and a read on the single port of the parking
-macros, so with a parked fraction f the port carries 2f operations a block, and
+macros. With a parked fraction f the port carries 2f operations a block, and
 the refill rate holds while f stays under one half. Blocks are parked when
 lanes that need one block a footprint run ahead of a lane that needs four,
 which saturated the port at 0.62 blocks a cycle in the first RTL (design
@@ -523,11 +520,11 @@ Flops and cells of each unit
 
 Flops are counted by instance prefix (for example ``u_lane.u_l0.``) in the
 flat netlists of runs ``slice-place-7`` (``L0_ENTRIES`` = 6) and
-``top-place-7`` (RTL of commit 539a178), where the four slices and the two
+``top-place-t6`` (RTL of commit d3849bc), where the four slices and the two
 parking SRAMs are macros. Cells are counted in a second synthesis that keeps
 every module (``SYNTH_HIERARCHICAL``) and so cannot optimize across them. It
-ends with 1,179 more cells at the slice (2.8%) and 3,017 more at the top
-(7.6%), where it also keeps 112 flops that the flat run merges. The unit rows
+ends with 1,179 more cells at the slice (2.8%) and 2,305 more at the top
+(5.8%), where it also keeps 112 flops that the flat run merges. The unit rows
 add up to its totals, and the flat totals are the figures of record. The slice
 boundary cells are the clamps (one AND2 for each of the 301 output bits of a
 slice) and the root clock gates.
@@ -546,16 +543,16 @@ counters make up the rest of each group.
 
 The requirements estimate about 22,000 cells for a slice and 17,000 for the
 top, about 105,000 in all. The synthesized unit is
-4 x 42,220 + 39,736 = 208,616 cells with no function added. Most of the excess
-is storage the estimate left out: in each slice the refill buffer (2,052 flops
-with its pointers, four blocks for the 4-cycle credit loop) and the texel bits
-of the lane queue, and in the top the texel FIFOs (2,048 flops of data), the
-result buffers, the per-bank fill registers (moved from the slices) and the
-refill staging registers. The top's estimate is therefore corrected to 40,000
-cells (*Vanadinite-TC architecture plan*, section Corrections after the first
-full pass). Even the whole L0 (13,117 cells with its module kept) is small
-against the excess of about 104,000 cells, so no setting of ``L0_ENTRIES``
-closes the gap.
+4 x 42,220 + 39,803 = 208,683 cells with no function added. Most of the excess
+is storage that the estimate left out. In each slice that is the refill buffer
+(2,052 flops with its pointers, four blocks for the 4-cycle credit loop) and
+the texel bits of the lane queue. In the top it is the texel FIFOs, the result
+buffers, the per-bank fill registers (moved from the slices) and the refill
+staging registers. The top's estimate is therefore corrected to 40,000 cells
+(*Vanadinite-TC architecture plan*, section Corrections after the first full
+pass). Even the whole L0 (13,117 cells with its module kept) is small against
+the excess of about 104,000 cells, so no setting of ``L0_ENTRIES`` closes the
+gap.
 
 With ``L0_ENTRIES`` at the planned 8 the slice synthesized to 47,921 cells
 (run ``slice-place-3``) against the ceiling of 44,000. Throughput does not
@@ -567,9 +564,11 @@ Parking slots and tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Parking slot {lane, seq[3:0]} is fixed by the request, so 4 lanes x 16 = 64
-slots fill the 64 rows of the parking macros without allocation. Sixteen
-outstanding requests also cover the L1-hit refill latency of about 15 cycles
-(issue pointer to refill buffer) for one lane at one block a cycle.
+slots fill the 64 rows of the parking macros without allocation. A slot is
+never written while full, because a lane's at most 16 outstanding requests
+differ in sequence number modulo 16. Sixteen outstanding requests also cover
+the L1-hit refill latency of about 15 cycles (issue pointer to refill buffer)
+for one lane at one block a cycle.
 
 The eight tracker entries of each bank give 32 lines in flight. With an L2
 round trip of T cycles that sustains 32/T line fills a cycle, which keeps up
@@ -581,11 +580,11 @@ Clocks and resets
 -----------------
 
 ``clk`` enters at the middle of the north edge, where a root gate for each
-slice stops a slice that has nothing to do, for the idle power budget.
-Register groups are written through clock gates instead of load muxes, one for
-each of the slice's 16 lane queue entries, 4 refill buffer entries,
-last-refill register, output register and each L0 entry, and about 100 in the
-top, on every FIFO entry, wide register group and event counter. ``scan_en``
+slice stops a slice that has nothing to do, to meet the idle power budget.
+Register groups are written through clock gates instead of load muxes. The
+slice has one for each of its 16 lane queue entries, 4 refill buffer entries,
+last-refill register, output register and each L0 entry. The top has about
+100, on every FIFO entry, wide register group and event counter. ``scan_en``
 drives the SE pin of every gate. ``hclk`` clocks only the AHB slave and its
 synchronisers. Clock gates and synchronisers are wrappers around ASAP7 cells
 (``vtc_clock_gate`` around ICGx1, ``vtc_sync`` around two flops).
@@ -601,7 +600,7 @@ Each slice's clock leaves its root gate (``g_boundary[i].u_clock_gate``,
 output ``slice_clk[i]``) and runs to the slice as its branch. The top's
 registers written straight from slice i's clamped outputs, and those that
 drive its inputs, run on the same branch, so the long branch is common to
-launch and capture. They are reset by ``lanes_rst_n`` like the slice.
+launch and capture. Like the slice, they are reset by ``lanes_rst_n``.
 
 ==============  ===========================================================  ======
 Unit            Registers on slice i's branch                                Flops
@@ -624,18 +623,18 @@ Total                                                                        1,6
 
 A few registers meet a slice but stay on ``clk``. The request register (valid
 and 40-bit address of each lane, and the shared quad number) loads on a
-transfer, known only in its own cycle, so its branch would have to run
-whenever ``req_ready`` is high. The 512-bit refill data register feeds all
+transfer, which is known only in its own cycle, so its branch would have to
+run whenever ``req_ready`` is high. The 512-bit refill data register feeds all
 four slices. ``busy_seen``, the gate enables and their hold counts must see a
 slice while its branch is stopped. Paths from these registers into a slice,
 and between a branch and the centre column, carry the remaining skew.
 
-The gate enable is a register, so the gate sees no glitch:
+The gate enable is a register:
 
 ``gate_enable[i] <= slice_clock_allow & (slice_clock_force | reason[i] | hold_count[i] != 0)``
 
 ``reason[i]`` is ``transfer | invalidate | busy_seen[i] | work_ahead[i]`` or
-an event pulse from slice i, and ``busy_seen[i]`` is the slice's ``busy``
+an event pulse from slice i, where ``busy_seen[i]`` is the slice's ``busy``
 after its clamp register. In ``work_ahead[i]`` each unit reports what can load
 one of its branch registers at the next edge (table below). ``hold_count[i]``
 keeps the gate open for 4 cycles after the last reason, which covers the edge
@@ -660,66 +659,67 @@ Texel join      lane i's texel FIFO holding or receiving a footprint       FIFO 
 ==============  =========================================================  ==========================================
 
 A return is owed to bank i from the edge that sends its miss to the L2 until
-the edge after the return is registered, and a 5-bit count for each bank
-(``owed``, reset by ``rst_n`` alone like the L2) keeps that term. The return
-itself never reaches the enable registers. On the clock tree of top-cts-12
-the path from ``l2_rsp_tag`` through the enable register to the root gate at
-the north edge needed 130 ps more than its 1.4 cycles. The count also opens
-the branch for a return to a miss sent before a slice reset.
-Assertions in ``vtc_top``
-(``g_branch_check[i].branch_request``, ``branch_crossbar``, ``branch_result``,
-``branch_refill``, ``branch_l2``, ``branch_texel`` and ``branch_events``) list
-the events that change each unit's branch registers, and fail in any cycle
-with such an event while ``gate_enable[i]`` and ``scan_en`` are both low. Every
-bench run executes them. With the texel term taken out of ``work_ahead`` (a
-local edit), 11 of the 12 bench runs stopped on ``branch_texel``.
+the edge after the return is registered. A 5-bit count for each bank
+(``owed``, reset by ``rst_n`` alone like the L2) keeps that term, and also
+opens the branch for a return to a miss sent before a slice reset. The return
+itself never reaches the enable registers. On the clock tree of
+``top-cts-12`` the path from ``l2_rsp_tag`` through the enable register to the
+root gate at the north edge needed 130 ps more than its 1.4 cycles.
+
+Assertions in ``vtc_top`` (``g_branch_check[i].branch_request``,
+``branch_crossbar``, ``branch_result``, ``branch_refill``, ``branch_l2``,
+``branch_texel`` and ``branch_events``) list the events that change each
+unit's branch registers. Each fails in any cycle with such an event while
+``gate_enable[i]`` and ``scan_en`` are both low, and every bench run executes
+them. With the texel term taken out of ``work_ahead`` (a local edit), 11 of
+the 12 bench runs stopped on ``branch_texel``.
 
 Top clock tree
 ~~~~~~~~~~~~~~
 
-Each branch register that takes a slice output through its clamp, or drives
-a slice input, is placed just outside the clamps of that pin, on the slice
-edge that holds it. On each branch that is 1,580 of the 1,631 flops: result
-slots, crossbar and miss FIFO entries on the inner edge, fill registers on
-the north edge and the texel FIFO on the south edge.
+Each branch register that takes a slice output through its clamp, or drives a
+slice input, is placed just outside the clamps of that pin, on the slice edge
+that holds it. That is 1,580 of the 1,631 flops of each branch: result slots,
+crossbar and miss FIFO entries on the inner edge, fill registers on the north
+edge and the texel FIFO on the south edge.
 
-The upper levels of the tree are built by the flow's own scripts. One
-buffer at the clock pin drives the four root gates beside it and the trunks
-of the centre column. Trunks with a BUFx12 every 60 um run from there to
-each 60 um square of the centre's ungated registers, and from each root gate
-to its slice's clock pin and to its branch's ungated registers. Every other
-clock gate stands with the gates whose registers lie in the same 60 um
-square, in a block at the end of its own trunk. The tree builder builds only
-the trees below the trunk ends and below the gates. Every group (the
-registers below one gate, one square of the centre's ungated registers, the
-ungated registers of a branch, or one slice, counted at its pin's arrival
-plus its view's insertion delay) is then brought to the latest group with up
-to 24 BUFx4 cells in front of its trunk end or its gate.
+The flow's own scripts build the upper levels of the tree. One buffer at the
+clock pin drives the four root gates beside it and the trunks of the centre
+column. Trunks with a BUFx12 every 60 um run from there to each 60 um square
+of the centre's ungated registers, and from each root gate to its slice's
+clock pin and its branch's ungated registers. Every other clock gate stands in
+a block at the end of its own trunk, with the gates whose registers lie in the
+same 60 um square. The tree builder builds only the trees below the trunk ends
+and the gates. A group is the registers below one gate, one square of the
+centre's ungated registers, the ungated registers of a branch, or one slice
+(counted at its pin's arrival plus its view's insertion delay). Every group is
+then brought to the latest one with up to 24 BUFx4 cells in front of its trunk
+end or gate.
 
-The tree is built to the latest group's insertion delay, which is set by the
-longest trunks, those to the branches of slices 0 and 3. In ``top-cts-t24``
-that is 574.1 ps at SS and 379.9 ps at FF, and every group mean lies within
--24.1 to +31.2 ps of it at SS and -58.0 to +0.1 ps at FF. With the centre's
-ungated registers as one group (``top-cts-12``), a branch's ungated registers
-and the centre's differed by at most 24 ps at SS and FF, each slice's
-internal registers sat 30 to 32 ps after the centre's at SS, and the
-centre's own tree spread over 100.9 ps, which the squares replace. Paths into
-a gate's enable lose the tree below the gate, 180 to 280 ps. These are
-estimates on placement parasitics and the typical-only SRAM views. The run
-records on branch registers and gate blocks and on the L2 return path give
-the trials behind this structure.
+The tree is built to the latest group's insertion delay, which the longest
+trunks set (those to the branches of slices 0 and 3). In ``top-cts-t24`` that
+is 574.1 ps at SS and 379.9 ps at FF, and every group mean lies within -24.1
+to +31.2 ps of it at SS and -58.0 to +0.1 ps at FF. With the centre's ungated
+registers as one group (``top-cts-12``), a branch's ungated registers and the
+centre's differed by at most 24 ps at SS and FF, each slice's internal
+registers sat 30 to 32 ps after the centre's at SS, and the centre's own tree
+spread over 100.9 ps, which the squares replace. Paths into a gate's enable
+lose the tree below the gate, 180 to 280 ps. These figures are estimates on
+placement parasitics and the typical-only SRAM views. The run records on
+branch registers, gate blocks and the L2 return path give the trials behind
+this structure.
 
 Resets in the top
 ~~~~~~~~~~~~~~~~~
 
-All per-lane and per-bank state in the top (request valid, quad number, lane
-request credits, crossbar FIFOs, result buffers, decoder, sequencer numbers,
-parked flags, refill credits, texel FIFOs, L2 miss FIFOs, fill registers and
-event registers) is reset with the slices by ``lanes_rst_n``
-(``rst_n & slice_rst_n``), or a power cycle would leave the two out of step.
-For example, lane 0 has used seven sequence numbers when the slices go off and
-restarts at 0 after power-up, and a top that still owed it 7 would park block
-0 as early and hang the lane.
+All per-lane and per-bank state in the top is reset with the slices by
+``lanes_rst_n`` (``rst_n & slice_rst_n``), or a power cycle would leave the
+two out of step. That state is the request valid, quad number, lane request
+credits, crossbar FIFOs, result buffers, decoder, sequencer numbers, parked
+flags, refill credits, texel FIFOs, L2 miss FIFOs, fill registers and event
+registers. For example, lane 0 has used seven sequence numbers when the slices
+go off and restarts at 0 after power-up, and a top that still owed it 7 would
+park block 0 as early and hang the lane.
 
 A few flops must keep working through a slice reset and follow ``rst_n``
 alone: the root gate enables and their hold counters, which stay open through
@@ -741,16 +741,15 @@ The power-sequence simulation still judges these data registers like every
 other top flop. From the ``CTRL`` write that starts the first power-off to the
 end of the run, it samples every flop and clock-gate latch outside the slices,
 and every top output (``tex_data`` and ``l2_req_data`` included, whatever
-their valid), at each falling edge of ``clk`` and ``hclk``, and any X or Z
-fails. A data register is unknown after the core reset until first written, so
-the warm-up traffic must write every texel FIFO entry, ``l2_req_data`` and the
+their valid), at each falling edge of ``clk`` and ``hclk``. Any X or Z fails.
+A data register is unknown after the core reset until first written, so the
+warm-up traffic must write every texel FIFO entry, ``l2_req_data`` and the
 handshake payload. This is checked once, four ``clk`` cycles after the
 warm-up's last register read, and a register still unknown then fails an item
 of its own (``warm-up``). After that, a new unknown in the top comes from a
 slice output, either forced to X while ``VDD_TX`` is off or read from a slice
 data flop that power-up left unknown. That is the leak the run looks for, so
-it counts even in a register whose valid is 0. The parking SRAMs' read
-registers are reported but not judged, because they are not flops.
+it counts even in a register whose valid is 0.
 
 Modes
 -----
@@ -769,10 +768,10 @@ Mode            Levels  Setting
 Power controller
 ----------------
 
-The UPF has two domains, the top on ``VDD`` and the four slices on ``VDD_TX``,
-which the board regulator switches off in display-only and video states. Both
-rails run at the same voltage, so there are no level shifters, and the slices
-retain no state while off.
+The board regulator switches ``VDD_TX`` off in display-only and video states.
+Both rails run at the same voltage, so there are no level shifters, and the
+slices retain no state while off. The UPF, with its two domains, is described
+in *Integration notes*, section Power intent.
 
 The power controller runs on the ungated ``clk``, is reset by ``rst_n`` and
 follows ``CTRL.POWER`` through the steps of *Ports and registers*, section
@@ -815,13 +814,12 @@ Floorplan
 Slice outline and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slice outline is a 1.5:1 upright rectangle at 54% utilization of
-standard cells and macros over the core. The flow derives it from the
-synthesized netlist, counting each flop at the size of its scan flop. It was
-fixed at RTL freeze from run ``slice-place-6`` (``slice-place-7`` gives the
-same figures). The later freezes, at commit 79f1394 for the request valid
-flops and 00f0f17 for the slice clock branches, left the slice's RTL of commit
-539a178 alone.
+The slice outline is an upright 1.5:1 rectangle at 54% utilization of standard
+cells and macros over the core. The flow derives it from the synthesized
+netlist, counting each flop at the size of its scan flop. It was fixed at RTL
+freeze from run ``slice-place-6`` (``slice-place-7`` gives the same figures).
+The later freezes, at commit 79f1394 for the request valid flops and 00f0f17
+for the slice clock branches, left the slice's RTL of commit 539a178 alone.
 
 ====================================  ========================================
 Item                                  At RTL freeze
@@ -834,8 +832,7 @@ core at 54%, 1.5:1                    (6,126 + 3,160) / 0.54 = 17,196 um2,
 slice outline (and 1.08 um margin)    109.24 x 162.81 um
 ====================================  ========================================
 
-The placed slice uses 54.8% of its core. The plan's first estimate of 6,000
-flops gave a 92 x 138 um slice.
+The placed slice uses 54.8% of its core.
 
 Two data macros end to end would need 168 um of a 163 um edge, so they stand
 side by side against the outer edge (west, as placed left of centre) near the
@@ -924,7 +921,9 @@ stand 3, 5 and 7 um from every row and column of the 50 um bump array, so each
 16 um pad on M9 covers two straps of every net. Over each slice the top's M6
 and M7 straps bring ``VDD_TX`` and ``VSS`` down to the slice's M5 pins, and
 the ``VDD`` straps stay on M8 and M9. The four slices' ``VDD_TX`` is therefore
-one net on one grid, and ``VSS`` is one grid for both rails.
+one net on one grid, and ``VSS`` is one grid for both rails. In the strips,
+margins and centre column the top's M6 and M7 straps carry ``VDD`` and
+``VSS``.
 
 Below M6, each level has followpins on M1 and M2 and vertical M5 straps, to
 which the SRAMs' M4 supply pins are joined. The slice's M5 straps, 0.12 um
@@ -933,18 +932,17 @@ is centred on the middle of the tag SRAMs (x = 8.395 um), where each M4 supply
 stripe of a tag SRAM meets its strap through a two-cut via and where the
 slice's worst drop lies (0.285% on both rails in ``slice-signoff-3``). Wider
 straps lower that drop but take M3 tracks under their via stacks, and 0.216 um
-straps cost the global route 200 ps of setup (``slice-grid-1``). The top's M6 and M7 straps
-carry ``VDD`` and ``VSS`` in the strips, margins and centre column, and M9
-carries the bump pads.
+straps cost the global route 200 ps of setup (``slice-grid-1``).
 
-Bump sites are shared out by the currents in the table below. The 40 sites
-(x = 45.65 + 50c, y = 33.1 + 50r on the 541.3 x 216.3 um die) form a
+Bump sites are shared out by current (table below). The 40 sites, at
+x = 45.65 + 50c and y = 33.1 + 50r (die coordinates in um), form a
 checkerboard of power and ``VSS`` sites that starts the other way round in the
-centre column, which kept ``VSS`` to 1.79% instead of 2.04% in the estimate of
-run ``top-grid-2``. Each slice has four ``VSS`` sites, three ``VDD_TX`` sites
-and one ``VDD`` site in its first or last row next to the plain channel, and
-the centre column has four ``VDD`` and four ``VSS`` sites. The integration
-notes list every site.
+centre column.
+That kept ``VSS`` to 1.79% instead of 2.04% in the estimate of run
+``top-grid-2``. Each slice has four ``VSS`` sites, three ``VDD_TX`` sites and
+one ``VDD`` site in its first or last row next to the plain channel, and the
+centre column has four ``VDD`` and four ``VSS`` sites. The integration notes
+list every site.
 
 ==========  =====  ===============================  ==============================
 Net         Sites  Current at the workload's power  Drop at placement, estimate
@@ -1016,9 +1014,7 @@ Drive and load                          BUFx4_ASAP7_75t_R on each  a modest neig
 ======================================  =========================  ==============================================
 
 Every slice port meets a top register, which keeps the two levels' budgets
-simple. A top register driving a slice input gets about 40% of the period for
-its clock to output and route, and a slice output gets about 50% for the
-route, the clamp and the top register's setup.
+simple.
 
 ==========================================================  ====================  ==========================================
 Slice ports                                                 Budget                Reason
