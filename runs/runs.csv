@@ -127,4 +127,8 @@ top-grt-t2,vtc_top,trial: top-cts-t24 database; resistance-aware global route al
 top-grt-t3,vtc_top,trial: top-cts-t24 database; plain global route with its parasitics written to SPEF and read back for repair (8 threads),global route and repair (stopped by hand in setup repair),-164.3 (func; -547.4 before repair and -463.3 after design rule repair with 446 buffers in 20 s),,-139.1 (before repair),0,not routed,,,top_global_route.rst
 top-grt-17,vtc_top,top-cts-t24 database (main build); resistance-aware global route and repair on its wires through SPEF,global route and repair (0 overflow at the first route; 623 buffers for slew; 24 buffers and 50 resized for setup; 1035 hold buffers; 6 slew violations left),-90.3 (52 endpoints; +97.6 at FF),-812.0,-18.2 / -31.1 (16 and 575 endpoints),0,not routed,,,top_global_route.rst
 top-route-4,vtc_top,top-grt-17 (commit f2f1863; 12 threads),detailed route (2 h 30 min; 0 violations after 27079 at the first pass; 905430 um of wire and 760682 vias) and extraction for the ECO,-70.4 (func at SS on extracted wires; 53 endpoints; lane_req_valid into u_slice3; +147.0 at FF),-1033.6,-36.0 / -53.0 (38 and 769 endpoints),0,0 (router),,,top_global_route.rst
-top-eco-1,vtc_top,top-route-4 (commit f2f1863; ECO_REROUTE_ALL=1; 12 threads),ECO repair on extracted wires (101 resized; 2041 hold buffers; 4288 nets changed); full route unfinished at the end of the session,-59.0 (4 endpoints on repair's parasitics; lane_req_valid into the slices),-93.1,-4.7 (after hold repair; repair's parasitics),,not finished,,,top_global_route.rst
+top-eco-1,vtc_top,top-route-4 (commit f2f1863; ECO_REROUTE_ALL=1; 12 threads),ECO repair on extracted wires (101 resized; 2041 hold buffers; 4288 nets changed); full route of every signal wire unfinished; a second attempt of the same stage was stopped by hand after 3 h 40 min of that route to free memory for top-route-5,-59.0 (4 endpoints on repair's parasitics; lane_req_valid into the slices),-93.1,-4.7 (after hold repair; repair's parasitics),,not finished,,,top_global_route.rst
+top-place-14,vtc_top,RTL and synthesis of top-place-t6; free-running registers that reach one slice input held beside it (the four lane_req_valid registers; 3 threads),placement,-2.6 (func; +128.3 at FF),-4.1,+12.8 / -5.6,,not routed,,,top_free_registers.rst
+top-cts-13,vtc_top,top-place-14 (3 threads),clock tree and repair (13347 hold buffers),-54.5 (205 endpoints; +58.6 at FF),-3446.9,-42.0 / -81.3 (3 and 262 endpoints),,not routed,,,top_free_registers.rst
+top-grt-18,vtc_top,top-cts-13 (3 threads),global route and repair on its wires (0 overflow; 894 buffers for slew; 1234 hold buffers; 16 slew violations left),-39.2 (75 endpoints; +68.7 at FF),-815.4,-6.2 / +0.9 (1 and 0 endpoints),0,not routed,,,top_free_registers.rst
+top-route-5,vtc_top,top-grt-18 (12 threads),detailed route started; not finished when recorded,,,,,,,,top_free_registers.rst

@@ -87,6 +87,55 @@ proc driven_input { register slice } {
   return NULL
 }
 
+# slice inputs that a register's outputs reach, directly or through one
+# inverter or buffer
+proc slice_inputs { register } {
+  set found {}
+  foreach output [$register getITerms] {
+    if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
+      continue
+    }
+    set nets [list [$output getNet]]
+    foreach load [[$output getNet] getITerms] {
+      set name [[[$load getInst] getMaster] getName]
+      if { [$load isInputSignal] && ([string match INV* $name] || [string match BUF* $name]) } {
+        foreach next [[$load getInst] getITerms] {
+          if { [$next isOutputSignal] && [$next getNet] ne "NULL" } {
+            lappend nets [$next getNet]
+          }
+        }
+      }
+    }
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] && [[[$load getInst] getMaster] getName] eq "vtc_slice" } {
+          lappend found $load
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Free-running registers of the centre whose output goes to one slice input
+# only (the four lane_req_valid registers) stand beside that pin as well. In
+# the centre column, lane_req_valid[3] reached slice 3 after 240.6 ps of
+# register and wire, where the slice's view leaves 170 ps (top-route-4,
+# -70.4 ps at SS). Beside the pin the wire moves to the register's input,
+# which has the whole cycle.
+set ::free_slice_registers {}
+foreach pin [[[$block findBTerm clk] getNet] getITerms] {
+  set register [$pin getInst]
+  set master [$register getMaster]
+  if { ![$pin isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]] } {
+    continue
+  }
+  set inputs [slice_inputs $register]
+  if { [llength $inputs] == 1 } {
+    dict lappend ::free_slice_registers [[[lindex $inputs 0] getInst] getName] [list $register [lindex $inputs 0]]
+  }
+}
+
 # Registers go on a grid of free places along each slice edge, about 40%
 # dense: the row next to the clamps first, then deeper rows, then further
 # along the edge. Stacked on their pins they overfilled the placer's bins and
@@ -139,14 +188,23 @@ foreach slice [$block getInsts] {
 
   # each linked register on the slice edge nearest its pin
   set by_side [dict create east {} west {} north {} south {}]
+  set linked {}
   foreach register [branch_registers $clock_net] {
     set pin [clamped_input $register $slice]
     if { $pin eq "NULL" } {
       set pin [driven_input $register $slice]
     }
-    if { $pin eq "NULL" } {
-      continue
+    if { $pin ne "NULL" } {
+      lappend linked [list $register $pin]
     }
+  }
+  set free_count 0
+  if { [dict exists $::free_slice_registers [$slice getName]] } {
+    set free_count [llength [dict get $::free_slice_registers [$slice getName]]]
+    lappend linked {*}[dict get $::free_slice_registers [$slice getName]]
+  }
+  foreach entry $linked {
+    lassign $entry register pin
     set pin_box [$pin getBBox]
     set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
     set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
@@ -221,4 +279,5 @@ foreach slice [$block getInsts] {
     }
     puts "top_branch_registers: [$slice getName] [llength $registers] branch registers on its $side edge, $depth places deep"
   }
+  puts "top_branch_registers: [$slice getName] $free_count free-running registers beside their pin"
 }

@@ -36,7 +36,11 @@ and repairs on the route's own wires: -90.3 ps at SS on 52 endpoints, setup met 
 hold -18.2 / -31.1 ps (`top-grt-17`, record `runs/top_global_route.rst`). Its detailed
 route (`top-route-4`, commit f2f1863) ends clean and reads -70.4 ps at SS on 53 endpoints
 and hold -36.0 / -53.0 ps at SS / FF on extracted wires with the flow SDC, before the ECO
-stage's repair; the ECO stage, the GDS and sign-off of that database have not run yet.
+stage's repair. The ECO stage's repair left the four `lane_req_valid` paths into the slices
+at -59.0 ps (`top-eco-1`), so those registers are now held beside their slice pins
+(record `runs/top_free_registers.rst`): on its global route the rebuilt top reads -39.2 ps at
+SS on 75 endpoints and hold -6.2 / +0.9 ps at SS / FF (`top-grt-18`, flow SDC). Its detailed
+route, ECO stage, GDS and sign-off have not run to the end yet.
 The figures name the run that gave them (records in `runs/`).
 
 | target | limit | measured | source |
@@ -50,7 +54,7 @@ The figures name the run that gave them (records in `runs/`).
 | top cells (estimate corrected to 40,000) | ceiling 80,000 | 39,539 at synthesis with 4 slices and 2 SRAMs (RTL 00f0f17) | `top-place-9` |
 | slice utilization and outline | 54%, 1.5:1 | 54.8%, 109.24 x 162.81 um (fixed at RTL freeze) | `slice-place-7` |
 | top outline | 2.5:1 | 541.3 x 216.3 um | `top-place-7` |
-| timing in every mode at SS and FF with OCV | slack >= 0 | slice +2.0 ps setup at SS, +3.9 ps hold at FF (signed off); top -321.1 ps setup at SS (func, slices_off), +219.3 ps in scan_shift, hold -29.4 / -89.9 ps at SS / FF (open, older RTL, without the ECO); the top of the current RTL, routed, misses -70.4 ps at SS before its ECO stage, hold -36.0 / -53.0 ps at SS / FF (flow SDC, extracted wires, slice views of `slice-eco-8`) | `slice-signoff-6`, `slice-signoff-7`; `top-signoff-1` on `top-final-2`; `top-route-4` |
+| timing in every mode at SS and FF with OCV | slack >= 0 | slice +2.0 ps setup at SS, +3.9 ps hold at FF (signed off); top -321.1 ps setup at SS (func, slices_off), +219.3 ps in scan_shift, hold -29.4 / -89.9 ps at SS / FF (open, older RTL, without the ECO); the top of the current RTL, routed, misses -70.4 ps at SS before its ECO stage, hold -36.0 / -53.0 ps at SS / FF (flow SDC, extracted wires, slice views of `slice-eco-8`); with the valid registers beside their slices, -39.2 ps at SS and hold -6.2 / +0.9 ps on the global route | `slice-signoff-6`, `slice-signoff-7`; `top-signoff-1` on `top-final-2`; `top-route-4`; `top-grt-18` |
 | flat timing across the hierarchy | slack >= 0 | setup -557.6 ps at SS (top to slice, the refill bus), -91.6 ps inside a slice; hold -47.4 ps at SS, -89.9 ps at FF (open); insertion delay 583.5 ps mean at SS over all register clock pins, top and slice registers within 4.1 ps at the means | `make check-flat-timing` on `slice-signoff-1`, `top-signoff-1` |
 | SLVT share | <= 28% at each level | slice 11.0%, top 7.7% (both final) | `scripts/slvt_share.py` on `slice-eco-7` and `slice-eco-8`; `make check-slvt` on `top-final-2` |
 | static IR drop at the workload's power (1.25x peak) | 0.3% slice, 2.1% top (0.375%, 2.625%) | slice 0.285% on VDD_TX and on VSS, at the tag SRAM `u_bank.g_tag[3]`; top VDD 2.63% on the previous grid (open); new top grid estimated at 1.95% (VDD), 1.77% (VDD_TX), 1.79% (VSS) at placement, not yet judged by sign-off | `slice-signoff-6`; `top-signoff-1`; estimate of `top-grid-2` |
