@@ -288,6 +288,9 @@ which drives ``lane_req_valid`` and ``lane_req_addr`` of all four slices and
 takes one credit from each lane. Each lane has its own valid flop, kept apart
 through synthesis and placed beside its slice, because one merged flop drove
 every slice from one place (run ``top-signoff-1``, -321.1 ps into u_slice3).
+The request event counter reads a fifth, equal flop in the centre, since lane
+0's flop beside slice 0 was too far from the counters' clock gates (run
+``top-grt-18``, -74.6 ps at an enable before repair).
 
 The register also stamps the quad with a 5-bit quad number
 (``lane_req_quad``), the number of quads accepted before it since the slices
@@ -567,8 +570,8 @@ Parking slot {lane, seq[3:0]} is fixed by the request, so 4 lanes x 16 = 64
 slots fill the 64 rows of the parking macros without allocation. A slot is
 never written while full, because a lane's at most 16 outstanding requests
 differ in sequence number modulo 16. Sixteen outstanding requests also cover
-the L1-hit refill latency of about 15 cycles (issue pointer to refill buffer)
-for one lane at one block a cycle.
+the L1-hit refill latency of 14 cycles (issue pointer in cycle 2 to refill
+buffer in cycle 16, *Pipeline and latency*) for one lane at one block a cycle.
 
 The eight tracker entries of each bank give 32 lines in flight. With an L2
 round trip of T cycles that sustains 32/T line fills a cycle, which keeps up
@@ -803,10 +806,10 @@ and chain 7 on ``hclk`` (bits in *Ports and registers*). The RTL declares the
 scan ports, drives every ``scan_out`` bit with 0 and leaves ``scan_in``
 unread. The flow swaps in scan flops and stitches the chains, so a slice chain
 holds about 7,908 / 8 = 989 flops and a top ``clk`` chain about 1,340, with
-the short ``hclk`` chain holding the rest of the top's 9,423 flops. Registers
-on a slice branch trace through the root gate to ``clk``, and a ``clk`` chain
-that passes registers on up to five branches carries their skew in
-``scan_shift``.
+the short ``hclk`` chain holding the rest of the top's flops (*Flops and cells
+of each unit*). Registers on a slice branch trace through the root gate to
+``clk``, and a ``clk`` chain that passes registers on up to five branches
+carries their skew in ``scan_shift``.
 
 Floorplan
 ---------

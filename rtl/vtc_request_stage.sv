@@ -131,7 +131,17 @@ module vtc_request_stage
     end
   end
 
-  assign ev_request = lane_req_valid[0];
+  // The request event has a register of its own in the centre. Lane 0's valid
+  // register stands beside slice 0, across the die from the event counters'
+  // clock gates, and synthesis would otherwise merge the two equal flops.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!lanes_rst_n) begin
+      ev_request <= 1'b0;
+    end else begin
+      ev_request <= transfer;
+    end
+  end
 
   // A credit pulse from a slice opens its branch for the edge that clears the credit register.
   assign wake = lane_req_credit;
