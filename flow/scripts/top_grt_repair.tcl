@@ -32,13 +32,59 @@ proc ::repair_design_helper { } {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
   unset_case_analysis [get_ports scan_en]
+  set port_clock_pins [port_register_clock_pins]
+  set_clock_uncertainty -hold [expr { [port_hold_uncertainty] + $::env(GLOBAL_ROUTE_PORT_HOLD_MARGIN) }] $port_clock_pins
+  puts "grt: [llength $port_clock_pins] registers behind the input ports repaired with\
+    $::env(GLOBAL_ROUTE_PORT_HOLD_MARGIN) ps more hold margin"
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  unset_clock_uncertainty -hold $port_clock_pins
 
   detailed_placement
   global_route -end_incremental -resistance_aware \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_nets.rpt
   estimate_parasitics -global_routing
   file delete ${spef}_slow.spef ${spef}_fast.spef
+}
+
+# Clock pins of the registers that the data and scan input ports reach.
+# scan_en and rst_n reach most registers and had no hold miss after routing,
+# so they are left out, as are the clocks.
+proc ::port_register_clock_pins { } {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if { [lsearch -exact {scan_en rst_n} [get_full_name $port]] < 0 } {
+      lappend inputs $port
+    }
+  }
+  set clock_pins {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    set inst [get_cells -quiet -of_objects $pin]
+    if { $inst == "" } {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if { $clock_pin != "" } {
+      lappend clock_pins $clock_pin
+    }
+  }
+  set clock_pins [lsort -unique $clock_pins]
+  if { [llength $clock_pins] == 0 } {
+    error "grt: no register behind the input ports"
+  }
+  return $clock_pins
+}
+
+# The hold uncertainty of clk in the SDC that the stage read. STA has no
+# command that returns it.
+proc ::port_hold_uncertainty { } {
+  set sdc $::env(RESULTS_DIR)/4_cts.sdc
+  set stream [open $sdc]
+  set text [read $stream]
+  close $stream
+  if { ![regexp -line {^set_clock_uncertainty\s+-hold\s+([0-9.]+)\s.*\mclk\M} $text -> value] } {
+    error "grt: no hold uncertainty of clk in $sdc"
+  }
+  return $value
 }
 
 proc ::repair_timing_helper { args } {

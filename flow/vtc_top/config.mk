@@ -117,6 +117,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(VTC_SCRIPTS)/top_grt_repair.tcl
 export POST_GLOBAL_ROUTE_TCL = $(VTC_SCRIPTS)/top_grt_report.tcl
 export GLOBAL_ROUTE_SLEW_MARGIN = 15
 export GLOBAL_ROUTE_CAP_MARGIN = 15
+# Hold on the paths from the data and scan input ports came out 18 ps worse at
+# SS and 22 ps worse at FF on the extracted wires than on the global route
+# (top-grt-17 to top-route-4), and every hold miss after routing was on such
+# a path. The global route's hold repair gives their registers this much more
+# margin.
+export GLOBAL_ROUTE_PORT_HOLD_MARGIN = 20
 
 # final
 # The slice comes in as its own GDS; the fakeram macros have no layout.
