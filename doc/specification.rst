@@ -523,11 +523,11 @@ Flops and cells of each unit
 
 Flops are counted by instance prefix (for example ``u_lane.u_l0.``) in the
 flat netlists of runs ``slice-place-7`` (``L0_ENTRIES`` = 6) and
-``top-place-t6`` (RTL of commit d3849bc), where the four slices and the two
+``top-place-15`` (RTL of commit 8902016), where the four slices and the two
 parking SRAMs are macros. Cells are counted in a second synthesis that keeps
 every module (``SYNTH_HIERARCHICAL``) and so cannot optimize across them. It
-ends with 1,179 more cells at the slice (2.8%) and 2,305 more at the top
-(5.8%), where it also keeps 112 flops that the flat run merges. The unit rows
+ends with 1,179 more cells at the slice (2.8%) and 2,357 more at the top
+(5.9%), where it also keeps 112 flops that the flat run merges. The unit rows
 add up to its totals, and the flat totals are the figures of record. The slice
 boundary cells are the clamps (one AND2 for each of the 301 output bits of a
 slice) and the root clock gates.
@@ -546,7 +546,7 @@ counters make up the rest of each group.
 
 The requirements estimate about 22,000 cells for a slice and 17,000 for the
 top, about 105,000 in all. The synthesized unit is
-4 x 42,220 + 39,803 = 208,683 cells with no function added. Most of the excess
+4 x 42,220 + 39,844 = 208,724 cells with no function added. Most of the excess
 is storage that the estimate left out. In each slice that is the refill buffer
 (2,052 flops with its pointers, four blocks for the 4-cycle credit loop) and
 the texel bits of the lane queue. In the top it is the texel FIFOs, the result
