@@ -180,6 +180,38 @@ foreach round {1 2} {
   set offsets [level_offsets [level_means]]
   puts "top_clock_levels: gates, round $round, [level_spread $offsets]"
 }
+
+# SRAM clocks
+# cts_repair hooks each SRAM's clock buffer onto the tree level nearest the
+# registers' mean as built (432.4 ps at SS), and the groups above are then
+# brought to the latest one (593.1 ps). The parking SRAM's clock came 415 ps
+# ahead of them, and the refill data register that reads the SRAM missed
+# hold by 208.0 ps at SS after the tree's repair (top-cts-14). Each SRAM's
+# clock buffer therefore gets BUFx4 cells in front of it as a group does.
+foreach sram_pin $::sram_clock_pins {
+  set sram [[$sram_pin getInst] getName]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrival [level_pin_arrival $sram/clk]
+  set corners {}
+  foreach corner {slow fast} {
+    dict set corners $corner [expr { [dict get $arrival $corner] * 1e12 - [dict get $::level_target $corner] }]
+  }
+  set driver [[$sram_pin getNet] getFirstOutput]
+  if { $driver eq "NULL" } {
+    error "top_clock_levels: no clock buffer in front of $sram"
+  }
+  set buffer [$driver getInst]
+  lassign [$buffer getLocation] x y
+  set count [level_count $corners]
+  level_delay [$buffer findITerm A] $count $x $y
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrival [level_pin_arrival $sram/clk]
+  puts [format "top_clock_levels:   %-60s %2d buffers, slow %+6.1f to %+6.1f ps, fast %+6.1f to %+6.1f ps" $sram $count \
+    [dict get $corners slow] [expr { [dict get $arrival slow] * 1e12 - [dict get $::level_target slow] }] \
+    [dict get $corners fast] [expr { [dict get $arrival fast] * 1e12 - [dict get $::level_target fast] }]]
+}
 puts "top_clock_levels: $::level_buffers buffers"
 dict for {group corners} $offsets {
   puts [format "top_clock_levels:   %-60s slow %+6.1f ps, fast %+6.1f ps" $group [dict get $corners slow] [dict get $corners fast]]
