@@ -131,4 +131,19 @@ top-eco-1,vtc_top,top-route-4 (commit f2f1863; ECO_REROUTE_ALL=1; 12 threads),EC
 top-place-14,vtc_top,RTL and synthesis of top-place-t6; free-running registers that reach one slice input held beside it (the four lane_req_valid registers; 3 threads),placement,-2.6 (func; +128.3 at FF),-4.1,+12.8 / -5.6,,not routed,,,top_free_registers.rst
 top-cts-13,vtc_top,top-place-14 (3 threads),clock tree and repair (13347 hold buffers),-54.5 (205 endpoints; +58.6 at FF),-3446.9,-42.0 / -81.3 (3 and 262 endpoints),,not routed,,,top_free_registers.rst
 top-grt-18,vtc_top,top-cts-13 (3 threads),global route and repair on its wires (0 overflow; 894 buffers for slew; 1234 hold buffers; 16 slew violations left),-39.2 (75 endpoints; +68.7 at FF),-815.4,-6.2 / +0.9 (1 and 0 endpoints),0,not routed,,,top_free_registers.rst
-top-route-5,vtc_top,top-grt-18 (12 threads),detailed route started; not finished when recorded,,,,,,,,top_free_registers.rst
+top-route-5,vtc_top,top-grt-18 (12 threads),detailed route started; never finished: the machine and its build folder were replaced before the run ended,,,,,,,,top_free_registers.rst
+top-mutants-4,vtc_top,RTL of commit 8902016 (a register of its own for ev_request),function checks (lock design bench coverage mutants): bench 16 of 16; coverage 4 of 4; mutants 24 of 30 (bar 26) and 18 of 20 (bar 14),,,,,,,,top_rebuild.rst
+slice-place-12,vtc_slice,rebuild on a new machine from committed files (commit 8902016; slice RTL and flow as at db2bc92; 8 threads),placement (checks pass),+0.1 (ideal clocks; func SDC),0.0,-30.3 / -40.9 (ideal clocks),not routed,not routed,,,top_rebuild.rst
+slice-cts-9,vtc_slice,slice-place-12 database,clock tree (6177 hold buffers),-10.7,-11.5,25.2 / 7.3,not routed,not routed,,,top_rebuild.rst
+slice-grt-10,vtc_slice,slice-cts-9 database,global route (0 overflow); passes the route gate,-13.8,-499.3,21.9 / 0.6,0,not routed,,,top_rebuild.rst
+slice-route-6,vtc_slice,slice-grt-10 database,detailed route clean (0 violations; 57 min at 8 threads),,,,0,0 (router),,,top_rebuild.rst
+slice-eco-9,vtc_slice,slice-route-6 database; every signal wire routed again,ECO clean in the router in its first round; final and GDS; views written again,+2.0 (ECO stage's extraction),0.0,17.7 / 4.1,0,0 (router),,,top_rebuild.rst
+slice-signoff-8,vtc_slice,slice-eco-9 final database and GDS; full run at 4 jobs with --record,SIGNOFF PASS (28 passed; figures in runs/signoff.csv unchanged),+2.0,0.0,+17.7 / +3.9,0,0,7058 (cells),,top_rebuild.rst
+top-place-t7,vtc_top,trial: RTL 8902016 and flow 148289a on slice views from the slice's tree stage (SLICE_VIEW_SOURCE=cts; 6 threads),placement,-17.4 (func; pick_block),-86.7,+13.3 / -5.3,,not routed,,,top_rebuild.rst
+top-cts-t25,vtc_top,trial: top-place-t7,clock tree and repair (14162 hold buffers),-84.2 (242 endpoints; +53.1 at FF),-4154.0,-52.8 / -61.3 (16 and 293 endpoints),,not routed,,,top_rebuild.rst
+top-grt-t4,vtc_top,trial: top-cts-t25 (1 h 8 min at 6 threads),global route and repair on its wires (0 overflow; 851 buffers for slew; 2084 hold buffers with 20 ps more margin behind the input ports; 5 slew violations left),-62.7 (163 endpoints; +29.5 at FF),-1507.1,+2.1 / -6.4 (0 and 22 endpoints),0,not routed,,,top_rebuild.rst
+top-place-15,vtc_top,RTL 8902016 and flow 148289a on the views of slice-eco-9 (8 threads),placement,-3.1 (func; +105.4 at FF),-3.1,+13.3 / -6.6,,not routed,,,top_rebuild.rst
+top-cts-14,vtc_top,top-place-15,clock tree and repair (14189 hold buffers; parking SRAM clock 415 ps ahead of the groups),-153.1 (223 endpoints; +65.2 at FF),-5950.8,-208.0 / -71.0 (269 and 552 endpoints),,not routed,,,top_rebuild.rst
+top-grt-19,vtc_top,top-cts-14,stopped by hand 8 min into the global route to rebuild the tree,,,,,not routed,,,top_rebuild.rst
+top-cts-15,vtc_top,top-place-15; flow at cc01dcd (SRAM clock buffers brought to the groups' target),clock tree and repair (13841 hold buffers),-136.5 (336 endpoints; +65.2 at FF),-4327.6,-25.1 / -71.0 (13 and 294 endpoints),,not routed,,,top_rebuild.rst
+top-grt-20,vtc_top,top-cts-15 (commit cc01dcd; 8 threads; 44 min),global route and repair on its wires (0 overflow; 807 buffers for slew; 26 for setup; 1615 hold buffers with 20 ps more margin behind the input ports; 2 slew violations left),-53.4 (226 endpoints; l2_rsp_data into response_data; +48.7 at FF),-2984.5,-8.8 / +3.8 (1 and 0 endpoints),0,not routed,,,top_rebuild.rst

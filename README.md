@@ -19,28 +19,23 @@ along the north edge and texel pins along the south edge.
 
 Not signed off as a whole. The slice is signed off: `signoff run signoff/vtc_slice.toml`
 gives SIGNOFF PASS on the database of `slice-eco-7` (run `slice-signoff-6`, flow at commit
-fdaf1bf), and a rebuild from committed files on a new machine gave the same figures and
-SIGNOFF PASS again (`slice-eco-8`, run `slice-signoff-7`, flow at commit db2bc92). The top is not:
-its RTL has changed since it was last routed, so its routed figures below are still those of
-`top-signoff-1`. Its branch registers sit beside their slice pins and its clock gates in
-blocks at their registers (record `runs/top_branch_registers.rst`). Since then the L2 port
-wakes a bank's branch, and opens its return registers' gate, from a count of returns owed
-rather than from the return at the port, and the centre's ungated registers stand in clock
-squares of their own (record `runs/top_l2_return.rst`). On that RTL and flow the top misses
-by 0.1 ps at SS when placed and by 113.3 ps after the tree's repair (the request lane gates'
-enables), meets setup at FF, and holds -8.5 / -66.8 ps at SS / FF (`top-place-t6`,
-`top-cts-t24`, flow SDC, placement parasitics). A plain global route sent the paths from the
-branches into the centre round the slices on the lower layers and read -554.4 ps at SS
-(`top-grt-t1`). The stage now routes resistance-aware, which puts those nets on M6 and M7,
-and repairs on the route's own wires: -90.3 ps at SS on 52 endpoints, setup met at FF,
-hold -18.2 / -31.1 ps (`top-grt-17`, record `runs/top_global_route.rst`). Its detailed
-route (`top-route-4`, commit f2f1863) ends clean and reads -70.4 ps at SS on 53 endpoints
-and hold -36.0 / -53.0 ps at SS / FF on extracted wires with the flow SDC, before the ECO
-stage's repair. The ECO stage's repair left the four `lane_req_valid` paths into the slices
-at -59.0 ps (`top-eco-1`), so those registers are now held beside their slice pins
-(record `runs/top_free_registers.rst`): on its global route the rebuilt top reads -39.2 ps at
-SS on 75 endpoints and hold -6.2 / +0.9 ps at SS / FF (`top-grt-18`, flow SDC). Its detailed
-route, ECO stage, GDS and sign-off have not run to the end yet.
+fdaf1bf), and two rebuilds from committed files on new machines gave the same figures and
+SIGNOFF PASS again (`slice-signoff-7` on `slice-eco-8`, flow at db2bc92; `slice-signoff-8`
+on `slice-eco-9`, commit 8902016). The top is not: its RTL has changed since it was last
+routed to GDS, so its routed sign-off figures below are still those of `top-signoff-1`.
+Since then its branch registers and free-running slice-input registers stand beside their
+slice pins, its clock is built from trunks with gates at their registers and the centre's
+ungated registers in squares, the L2 port wakes a bank from a count of returns owed, and the
+global route is resistance-aware with repair on its own wires (records
+`runs/top_branch_registers.rst`, `runs/top_l2_return.rst`, `runs/top_global_route.rst`,
+`runs/top_free_registers.rst`). The last detailed route (`top-route-4`, commit f2f1863)
+ended clean at -70.4 ps at SS before the ECO stage. The current top (record
+`runs/top_rebuild.rst`: a register of its own for the request event, 20 ps more hold margin
+behind the input ports at global route, SRAM clocks brought to the groups' target) places
+at -3.1 ps, reads -136.5 ps after the tree's repair, and -53.4 ps at SS on 226 endpoints
+with hold -8.8 / +3.8 ps at SS / FF on its global route (`top-grt-20`, commit cc01dcd, flow
+SDC), where the port margin's hold buffers cost setup on `l2_rsp_data`. Its detailed route,
+ECO stage, GDS and sign-off have not run.
 The figures name the run that gave them (records in `runs/`).
 
 | target | limit | measured | source |
@@ -51,10 +46,10 @@ The figures name the run that gave them (records in `runs/`).
 | all-hit latency | <= 5 cycles | 4 | bench `hits` |
 | coverage, lines and branches | >= 90% | top 100% / 99.75%, slice 100% / 100% | `signoff --only coverage` |
 | slice cells (planned 22,000) | ceiling 44,000 | 42,220 at synthesis, `L0_ENTRIES` = 6 | `slice-place-7` |
-| top cells (estimate corrected to 40,000) | ceiling 80,000 | 39,539 at synthesis with 4 slices and 2 SRAMs (RTL 00f0f17) | `top-place-9` |
+| top cells (estimate corrected to 40,000) | ceiling 80,000 | 39,844 at synthesis with 4 slices and 2 SRAMs (RTL 8902016) | `top-place-15` |
 | slice utilization and outline | 54%, 1.5:1 | 54.8%, 109.24 x 162.81 um (fixed at RTL freeze) | `slice-place-7` |
 | top outline | 2.5:1 | 541.3 x 216.3 um | `top-place-7` |
-| timing in every mode at SS and FF with OCV | slack >= 0 | slice +2.0 ps setup at SS, +3.9 ps hold at FF (signed off); top -321.1 ps setup at SS (func, slices_off), +219.3 ps in scan_shift, hold -29.4 / -89.9 ps at SS / FF (open, older RTL, without the ECO); the top of the current RTL, routed, misses -70.4 ps at SS before its ECO stage, hold -36.0 / -53.0 ps at SS / FF (flow SDC, extracted wires, slice views of `slice-eco-8`); with the valid registers beside their slices, -39.2 ps at SS and hold -6.2 / +0.9 ps on the global route | `slice-signoff-6`, `slice-signoff-7`; `top-signoff-1` on `top-final-2`; `top-route-4`; `top-grt-18` |
+| timing in every mode at SS and FF with OCV | slack >= 0 | slice +2.0 ps setup at SS, +3.9 ps hold at FF (signed off); top -321.1 ps setup at SS (func, slices_off), +219.3 ps in scan_shift, hold -29.4 / -89.9 ps at SS / FF (open, older RTL, without the ECO); the top of the current RTL, routed, misses -70.4 ps at SS before its ECO stage, hold -36.0 / -53.0 ps at SS / FF (flow SDC, extracted wires, slice views of `slice-eco-8`); current RTL and flow, -53.4 ps at SS and hold -8.8 / +3.8 ps on the global route | `slice-signoff-6` to `slice-signoff-8`; `top-signoff-1` on `top-final-2`; `top-route-4`; `top-grt-20` |
 | flat timing across the hierarchy | slack >= 0 | setup -557.6 ps at SS (top to slice, the refill bus), -91.6 ps inside a slice; hold -47.4 ps at SS, -89.9 ps at FF (open); insertion delay 583.5 ps mean at SS over all register clock pins, top and slice registers within 4.1 ps at the means | `make check-flat-timing` on `slice-signoff-1`, `top-signoff-1` |
 | SLVT share | <= 28% at each level | slice 11.0%, top 7.7% (both final) | `scripts/slvt_share.py` on `slice-eco-7` and `slice-eco-8`; `make check-slvt` on `top-final-2` |
 | static IR drop at the workload's power (1.25x peak) | 0.3% slice, 2.1% top (0.375%, 2.625%) | slice 0.285% on VDD_TX and on VSS, at the tag SRAM `u_bank.g_tag[3]`; top VDD 2.63% on the previous grid (open); new top grid estimated at 1.95% (VDD), 1.77% (VDD_TX), 1.79% (VSS) at placement, not yet judged by sign-off | `slice-signoff-6`; `top-signoff-1`; estimate of `top-grid-2` |
@@ -130,7 +125,11 @@ leaves setup misses at SS in paths into gate enables, which lose the tree below 
 (the request lane gates at -113.3 ps), and in paths from the branches into the centre. The
 global route is resistance-aware and repaired on its own wires, and the detailed route of
 `top-route-4` leaves -70.4 ps at SS and -53.0 ps hold at FF for the ECO stage (record
-`runs/top_global_route.rst`). Hold repair adds about 14,600 buffers in all. Until the top is routed again, the
+`runs/top_global_route.rst`). Hold repair adds about 15,500 buffers in all (13,841 after the
+tree and 1,615 at global route in `top-grt-20`). On the current top the worst classes at
+global route are `l2_rsp_data` into the response register (-53.4 ps, hold buffers of the
+port margin), the request lane gate enables (-34.0 ps) and `pick_block` into the decoder
+(-23.7 ps) (record `runs/top_rebuild.rst`). Until the top is routed again, the
 routed figures of `top-signoff-1` (setup, hold, port skew, clock slew, slew and capacitance,
 IR on the old grid) stand. The top's mutant score is 24 of 30 against 26; none of the six survivors
 shows at the ports (verification document, section Mutants). Also open: the
