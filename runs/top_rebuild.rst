@@ -176,10 +176,28 @@ that the repair asked for, and misses setup by 53.4 ps at SS. The repair
 judged the new buffers' nets on placement estimates, and the incremental
 route laid them longer. The margin therefore stands against its own
 evidence here: without it the class would most likely hold with some 40 ps
-to spare on this route and meet setup. A run of the same stage with the
-margin at 0 (``GLOBAL_ROUTE_PORT_HOLD_MARGIN=0`` on the command line, a
-trial in a folder of its own) was started to measure that; see the run
-table.
+to spare on this route and meet setup. The same stage with the margin at 0
+(``top-grt-t5``: ``GLOBAL_ROUTE_PORT_HOLD_MARGIN=0`` on the command line, a
+trial in a folder of its own on the same tree database, 8 threads) measured
+it:
+
+=====================================  ====================  ====================
+flow SDC, slow corner unless named     ``top-grt-20``        ``top-grt-t5``
+                                       (margin 20 ps)        (margin 0)
+=====================================  ====================  ====================
+setup WNS (endpoints)                  -53.4 ps (226)        -37.4 ps (95)
+setup TNS                              -2,984.5 ps           -752.7 ps
+setup at FF                            +48.7 ps              +50.5 ps
+hold SS / FF                           -8.8 / +3.8 ps        -24.7 (1) / +1.5 ps
+hold buffers in the stage              1,615                 779
+slew violations                        2                     2
+=====================================  ====================  ====================
+
+The committed setting is still 20 ps, so ``top-grt-20`` is the main
+build's global route. Which one to route is the next decision: the margin
+costs 16 ps of setup here, and without it ``top-route-4`` lost 22 ps of
+hold at FF on the port paths after routing, which the ECO stage would have
+to buy back with buffers on a routed database.
 
 Picture ``runs/top_grt20.png``: the estimated congestion (RUDY) of the
 global route; the slices read high because they block M1 to M5, and the
@@ -191,3 +209,4 @@ Not done
 The top's detailed route, ECO stage, GDS and sign-off have not run on this
 RTL and flow. The decision on the port margin comes first, then the
 detailed route of the chosen global route (about 2 to 2.5 h at 12 threads).
+The worst hold endpoint of ``top-grt-t5`` at SS (-24.7 ps) was not read.
