@@ -166,6 +166,16 @@ $(SLICE_WORK)/global_placed.done: $(SLICE_WORK)/floorplan.done $(SLICE_PLACE_STA
 	bash flow/scripts/check_logs.sh $(SLICE_WORK)/check_global_placed.log $(SLICE_LOGS)/2_1_floorplan.log
 	touch $@
 
+# The placed check must fail on one unconstrained endpoint, which OpenSTA
+# words in the singular.
+.PHONY: slice-global-place-bad
+slice-global-place-bad: $(SLICE_WORK)/global_placed.done
+	$(SLICE_ORFS) FLOW_CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb FLOW_CHECK_LEGAL=0 \
+	  FLOW_CHECK_SDC_EDIT=$(abspath tests/cases/placed_one_unconstrained.sdc) \
+	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_placed.tcl > $(SLICE_WORK)/check_global_placed_bad.log 2>&1 || true
+	! bash flow/scripts/check_logs.sh $(SLICE_WORK)/check_global_placed_bad.log
+	grep -q "^CHECK FAIL: constrained endpoints and clocked registers (1)" $(SLICE_WORK)/check_global_placed_bad.log
+
 # CI holds the placed slice to these: every endpoint constrained, every SDC
 # object matched, macros legal and every supply pin on its net.
 $(SLICE_WORK)/checked.done: $(SLICE_WORK)/place.done $(SLICE_CHECK_STAMP)

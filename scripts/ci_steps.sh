@@ -50,6 +50,7 @@ flow_group() {
   run_step floorplan-rules-bad-case make check-floorplan-bad
   run_step own-checks-bad-cases make checks-bad
   run_step slice-global-place make slice-global-place || return 0
+  run_step placed-check-bad-case make slice-global-place-bad
   run_step reset-sim make check-reset
   run_step early-slice signoff_partial signoff/vtc_slice.toml -j "$JOBS" \
     --early build/vtc_slice/global_placed.odb --out build/signoff/ci-early-vtc_slice
@@ -69,7 +70,7 @@ wait "$slice_pid" "$top_pid" "$flow_pid"
 passed=0
 failed=0
 for step in lock function-slice function-top floorplan-rules-bad-case own-checks-bad-cases \
-            reset-sim slice-global-place early-slice floorplan-rules; do
+            reset-sim slice-global-place placed-check-bad-case early-slice floorplan-rules; do
   if [ ! -f "build/ci/$step.status" ]; then
     echo "FAIL  $step (not reached)"
     failed=$((failed + 1))

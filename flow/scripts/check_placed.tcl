@@ -5,6 +5,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(FLOW_CHECK_ODB)] 1_2_yosys.sdc
 estimate_parasitics -placement
 
+# bad case for the check itself
+if { [info exists ::env(FLOW_CHECK_SDC_EDIT)] } {
+  source $::env(FLOW_CHECK_SDC_EDIT)
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -22,11 +27,18 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set setup_text [sta::redirect_string_end]
 puts $setup_text
+# OpenSTA words these by count ("There is 1 unconstrained endpoint.").
 set unconstrained 0
-foreach { line count } [regexp -all -inline {There are ([0-9]+) (?:unconstrained endpoints|unclocked register)} $setup_text] {
-  incr unconstrained $count
+set loops 0
+foreach { line count noun } [regexp -all -inline {There (?:is|are) ([0-9]+) (unconstrained endpoints?|unclocked register/latch pins?|combinational loops?)} $setup_text] {
+  if { [string match combinational* $noun] } {
+    incr loops $count
+  } else {
+    incr unconstrained $count
+  }
 }
 verdict "constrained endpoints and clocked registers" $unconstrained
+verdict "no combinational loops" $loops
 
 # macros
 set core [$block getCoreArea]
