@@ -241,7 +241,8 @@ The L2 runs on ``clk`` and is reset by the same ``rst_n``.
   loses one for each request. A pulse is registered at the east edge before it
   counts, so a credit returned in cycle t can pay for a request in cycle t+2 at
   the earliest. The L2 must keep the count at 127 or below and must send no
-  credit before the first ``ENABLE``.
+  credit before the first cycle with ``ENABLE`` at 1, and every pulse from then
+  on counts.
 * No two outstanding requests carry the same tag or the same line address. The
   requester field is ``REQUESTER`` as it stood at the first ``ENABLE``.
 * The L2 answers each request exactly once, in any order, from the cycle after
@@ -292,16 +293,19 @@ receiving clock to each crossing, and an access to a counter can wait one more
      - Data phase (``hclk`` cycles)
    * - single read or write, ``hreadyout`` high after E4 or E5
      - 5 or 6 (4 or 5 wait states)
-   * - access that directly follows another, which must wait for the
-       previous acknowledge to fall
+   * - access whose address phase comes within 5 ``hclk`` cycles of the
+       previous access's completion, which must wait for the previous
+       acknowledge to fall
      - 5 to 8
-   * - first access after ``hresetn`` rises
-     - 8 to 12
+   * - access whose address phase comes in the first ``hclk`` cycle after
+       ``hresetn`` rises
+     - 8 to 12, and within the next 12 cycles: 5 to 12
    * - ERROR response
      - 2
-   * - any access while the slave sees the core in reset
-     - ERROR, until 16 ``clk`` cycles plus 2 to 3 ``hclk`` cycles after
-       ``rst_n`` rises
+   * - any access while the slave sees the core in reset, from 2 to 3 ``hclk``
+       cycles after the first ``clk`` edge that samples ``rst_n`` low until 16
+       ``clk`` cycles plus 2 to 3 ``hclk`` cycles after ``rst_n`` rises
+     - ERROR
 
 Registers
 ---------
@@ -506,7 +510,8 @@ Invalidate
 
 Writing ``CTRL.INVALIDATE`` as 1 stops acceptance, waits until the unit has
 drained, clears the L0 and L1 valid bits of all slices and the lanes' record
-of their most recent block request, and then accepts again.
+of their most recent block request, and then accepts again, unless a
+power-down is pending.
 ``CTRL.INVALIDATE`` and ``STATUS.INVALIDATING`` read 1 until it is done.
 ``req_ready`` falls at the latest one cycle after ``INVALIDATING`` is set. Each
 quad accepted after the AHB response of the write returns data fetched
@@ -645,10 +650,12 @@ Where requests meet
      - It waits for the sequence to end. If the slices end up on it runs, and if
        they end up off it is cleared without a pulse.
    * - ``INVALIDATE`` and ``POWER`` = 0 both pending while on
-     - The invalidate runs first, then the power-down.
+     - The invalidate runs first, then the power-down. No quad is accepted
+       between them.
    * - ``POWER`` written during a power sequence
      - The value standing when the sequence ends decides the next one. A write
-       of 0 and then 1 during a power-up has no effect.
+       of 0 and then 1 during a power-up has no effect. A power-down that
+       follows a power-up accepts no quad between them.
    * - ``ENABLE`` written during a power sequence
      - It takes effect at once, but quads are accepted only once the slices are
        on.
@@ -669,7 +676,9 @@ register. Valids, credits and ``invalidate`` are 0 while the slices are in
 reset, and data inputs are defined only with their valid. Each output is a
 slice register, which the top passes through a clamp and then a top register.
 A credit pulse is one cycle at 1 and returns one credit, and credit counters
-are full after reset.
+are full after reset. A fill comes no sooner than 5 cycles after its entry's
+``miss_valid``, and a refill no sooner than 12 cycles after its block's
+``blk_req_valid``.
 
 .. list-table::
    :header-rows: 1

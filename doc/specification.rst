@@ -459,8 +459,8 @@ L0 miss, L1 hit    request register (1), lane queue (2, issue pointer in
 =================  ============================================================
 
 An L1 miss adds the L2 round trip T (``l2_req_valid`` to ``l2_rsp_valid``) and
-about 7 cycles for the miss register, miss FIFO, request register, return and
-fill registers and replay, about 25 + T cycles in all.
+7 cycles for the miss register, miss FIFO, request register, return and fill
+registers and replay, 25 + T cycles in all.
 
 Throughput and credit loops
 ---------------------------
