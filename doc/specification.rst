@@ -162,10 +162,13 @@ most recent request. A new request needs a crossbar credit and fewer than 16
 requests outstanding, each counted from the cycle it is sent until its block
 is taken at the head.
 
-A lane stops issuing while it is 8 or more quads ahead of the texel join,
-counted in a register as the entries between the head and the issue pointer
-plus the texel credits in use. The limit must be larger than ``TEX_CREDITS``
-so that the head entry can always issue.
+A lane stops sending new block requests while it is 8 or more quads ahead of
+the texel join, counted as the entries from the head up to, not including, the
+issue pointer plus the texel credits in use. The comparison is registered, so
+one more block request can go out in the cycle after the count reaches 8.
+Entries that hit or share the most recent request still pass the issue
+pointer. The limit must be larger than ``TEX_CREDITS`` so that the head entry
+can always issue.
 
 Refill buffer and head
 ~~~~~~~~~~~~~~~~~~~~~~
