@@ -166,14 +166,15 @@ $(SLICE_WORK)/global_placed.done: $(SLICE_WORK)/floorplan.done $(SLICE_PLACE_STA
 	bash flow/scripts/check_logs.sh $(SLICE_WORK)/check_global_placed.log $(SLICE_LOGS)/2_1_floorplan.log
 	touch $@
 
-# The placed check must fail on one unconstrained endpoint, which OpenSTA
-# words in the singular.
+# The placed check must fail on a single unconstrained endpoint, which
+# OpenSTA words in the singular.
 .PHONY: slice-global-place-bad
 slice-global-place-bad: $(SLICE_WORK)/global_placed.done
 	$(SLICE_ORFS) FLOW_CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb FLOW_CHECK_LEGAL=0 \
-	  FLOW_CHECK_SDC_EDIT=$(abspath tests/cases/placed_one_unconstrained.sdc) \
+	  FLOW_CHECK_SDC_EDIT=$(abspath tests/cases/placed_one_flop_unclocked.sdc) \
 	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_placed.tcl > $(SLICE_WORK)/check_global_placed_bad.log 2>&1 || true
 	! bash flow/scripts/check_logs.sh $(SLICE_WORK)/check_global_placed_bad.log
+	grep -q "There is 1 unconstrained endpoint" $(SLICE_WORK)/check_global_placed_bad.log
 	grep -q "^CHECK FAIL: constrained endpoints and clocked registers (1)" $(SLICE_WORK)/check_global_placed_bad.log
 
 # CI holds the placed slice to these: every endpoint constrained, every SDC
