@@ -197,6 +197,27 @@ $(SLICE_WORK)/abstract.done: $(SLICE_VIEW_DONE) $(SLICE_ABSTRACT_STAMP)
 	done
 	touch $@
 
+# CI's views of the slice come from the global placer's database, with ideal
+# clocks and placement parasitics. They stand in for the routed slice in the
+# top's early run only, and are kept in a folder of their own so that the
+# top's flow never reads them.
+.PHONY: slice-global-abstract
+slice-global-abstract: $(SLICE_WORK)/global_abstract.done
+
+SLICE_GLOBAL_VIEWS := $(SLICE_WORK)/global_abstract
+
+$(SLICE_WORK)/global_abstract.done: $(SLICE_WORK)/global_placed.done $(SLICE_ABSTRACT_STAMP)
+	rm -rf $(SLICE_GLOBAL_VIEWS)
+	mkdir -p $(SLICE_GLOBAL_VIEWS)
+	grep -v set_driving_cell $(SLICE_RESULTS)/2_floorplan.sdc > $(SLICE_GLOBAL_VIEWS)/vtc_slice.sdc
+	for corner in slow typical fast; do \
+	  $(SLICE_ORFS) ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(SLICE_GLOBAL_VIEWS) \
+	    ABSTRACT_ODB=$(SLICE_WORK)/global_placed.odb ABSTRACT_PARASITICS=placement \
+	    ABSTRACT_CLOCKS=ideal run RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl \
+	    > $(SLICE_GLOBAL_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	touch $@
+
 $(SLICE_WORK)/cts.done: $(SLICE_WORK)/checked.done $(SLICE_CTS_STAMP)
 	$(SLICE_ORFS) do-cts
 	cp $(SLICE_RESULTS)/4_cts.odb $(SLICE_WORK)/cts.odb
@@ -280,6 +301,24 @@ $(TOP_WORK)/synth.done: $(SLICE_WORK)/abstract.done $(TOP_SYNTH_STAMP)
 	cp $(TOP_SDC_PARTS) $(TOP_RESULTS)/
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
+	touch $@
+
+# CI synthesizes the top on the global-placed slice's views, in a work folder
+# of its own, and stops at the netlist. The WORK_HOME and VTC_SLICE_VIEWS
+# given after TOP_ORFS replace its own, since the last one on make's command
+# line wins.
+.PHONY: top-synth-global
+top-synth-global: $(TOP_WORK)/synth_global.done
+
+TOP_GLOBAL_WORK := $(TOP_WORK)/synth_global
+TOP_GLOBAL_RESULTS := $(TOP_GLOBAL_WORK)/results/asap7/vtc_top/base
+
+$(TOP_WORK)/synth_global.done: $(SLICE_WORK)/global_abstract.done $(TOP_SYNTH_STAMP)
+	rm -rf $(TOP_GLOBAL_WORK)
+	mkdir -p $(TOP_GLOBAL_RESULTS)
+	cp $(TOP_SDC_PARTS) $(TOP_GLOBAL_RESULTS)/
+	$(TOP_ORFS) WORK_HOME=$(TOP_GLOBAL_WORK) VTC_SLICE_VIEWS=$(SLICE_GLOBAL_VIEWS) do-yosys-canonicalize do-yosys
+	cp $(TOP_GLOBAL_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth_global.v
 	touch $@
 
 $(TOP_WORK)/outline.mk: $(SLICE_WORK)/abstract.done $(TOP_FLOORPLAN_STAMP)

@@ -44,8 +44,9 @@ function_top() {
     --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci-function-vtc_top
 }
 
-# The slice is the main partition. Its flow stops after global placement;
-# the top's flow belongs to make signoff.
+# The slice is the main partition. Its flow stops after global placement, and
+# the top is only synthesized, on views of that slice, for its early run. The
+# top's layout belongs to make signoff.
 flow_group() {
   run_step floorplan-rules-bad-case make check-floorplan-bad
   run_step own-checks-bad-cases make checks-bad
@@ -55,6 +56,12 @@ flow_group() {
   run_step early-slice signoff_partial signoff/vtc_slice.toml -j "$JOBS" \
     --early build/vtc_slice/global_placed.odb --out build/signoff/ci-early-vtc_slice
   run_step floorplan-rules make check-floorplan-global
+
+  run_step slice-global-abstract make slice-global-abstract || return 0
+  run_step top-synth-global make top-synth-global || return 0
+  run_step early-top signoff_partial signoff/vtc_top.toml -j "$JOBS" \
+    --early build/vtc_top/synth_global.v -D slice_views=build/vtc_slice/global_abstract \
+    --out build/signoff/ci-early-vtc_top
 }
 
 run_step lock signoff lock
@@ -70,7 +77,8 @@ wait "$slice_pid" "$top_pid" "$flow_pid"
 passed=0
 failed=0
 for step in lock function-slice function-top floorplan-rules-bad-case own-checks-bad-cases \
-            reset-sim slice-global-place placed-check-bad-case early-slice floorplan-rules; do
+            reset-sim slice-global-place placed-check-bad-case early-slice floorplan-rules \
+            slice-global-abstract top-synth-global early-top; do
   if [ ! -f "build/ci/$step.status" ]; then
     echo "FAIL  $step (not reached)"
     failed=$((failed + 1))

@@ -4,6 +4,10 @@ design = "designs/vtc_top.json"
 # four slices and their SRAMs under one top: every tool gets three times its time-out
 patience = 3
 
+# the slice's views (CI's early run takes those of the global-placed slice)
+[vars]
+slice_views = "build/vtc_slice/abstract"
+
 [files]
 synth = "build/vtc_top/synth.v"
 odb = "build/vtc_top/final.odb"
@@ -112,9 +116,9 @@ reason = "the flow swaps flops for scan flops and stitches the chains after synt
 # hardened slice, from the slice's own flow
 [[macro]]
 name = "vtc_slice"
-lef = "build/vtc_slice/abstract/vtc_slice.lef"
+lef = "$slice_views/vtc_slice.lef"
 gds = "build/vtc_slice/final.gds"
-lib = { slow = "build/vtc_slice/abstract/vtc_slice_slow.lib", typical = "build/vtc_slice/abstract/vtc_slice_typical.lib", fast = "build/vtc_slice/abstract/vtc_slice_fast.lib" }
+lib = { slow = "$slice_views/vtc_slice_slow.lib", typical = "$slice_views/vtc_slice_typical.lib", fast = "$slice_views/vtc_slice_fast.lib" }
 
 # SRAMs (typical views only)
 [[macro]]

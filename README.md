@@ -70,7 +70,7 @@ package) for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: lock, testbench, coverage and mutants at both levels, the slice flow through global placement with its checks and early sign-off, the floorplan rules, the four-state reset simulation, the short bad cases of the own checks |
+| `make test` | the CI checks: lock, testbench, coverage and mutants at both levels, the slice flow through global placement with its checks and early sign-off, the top's synthesis on views of that slice with its early sign-off, the floorplan rules, the four-state reset simulation, the short bad cases of the own checks |
 | `make model` | the two Murphi protocol models (outside CI, about five minutes) |
 | `make slice-place`, `make top-place` | the flow through placement; each stage redoes when the content of its inputs changes |
 | `make slice-final`, `make top-final` | clock tree, global and detailed route, the ECO stage and GDS (`ECO_REPAIR=0` reports the violations left after routing without repairing them; `ECO_REROUTE_ALL=0` keeps the unchanged wires, which is open) |
