@@ -71,7 +71,8 @@
     "inc": [],
     "data": [
       "tests/cases/decode_vectors.hex",
-      "tests/cases/footprint_vectors.hex"
+      "tests/cases/footprint_vectors.hex",
+      "tests/cases/uneven_stream.hex"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",

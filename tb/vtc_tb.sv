@@ -220,6 +220,14 @@ module vtc_tb;
   longint unsigned window_cycles;
   longint unsigned window_quads;
 
+  // texel transfer cycles, for a stream timed from quad to quad
+  bit transfer_log_open;
+  longint unsigned transfer_cycles [$];
+
+  // request transfers after a write that stops acceptance
+  bit stop_count_open;
+  int stop_count;
+
   // regulator
   real regulator_delay_ns;
 
@@ -374,6 +382,9 @@ module vtc_tb;
     if (transfer) begin
       requests_accepted++;
       quads_total++;
+      if (stop_count_open) begin
+        stop_count++;
+      end
       entry.address = req_addr;
       entry.texels = quad_texels(req_addr, generation);
       entry.texels_old = either_window ? quad_texels(req_addr, generation_old) : entry.texels;
@@ -467,6 +478,9 @@ module vtc_tb;
           check_quad(tex_data);
           if (window_open) begin
             window_quads++;
+          end
+          if (transfer_log_open) begin
+            transfer_cycles.push_back(cycle);
           end
         end
       end
@@ -828,6 +842,14 @@ module vtc_tb;
 
   // tests
 
+  task automatic read_counters(output logic [31:0] values [8]);
+    for (int index = 0; index < 8; index++) begin
+      reg_read(REG_REQUESTS + 12'(4 * index), values[index]);
+    end
+    $display("REQUESTS %0d L0_HITS %0d L0_MISSES %0d L1_HITS %0d L1_MISSES %0d REFILLS %0d PARKED %0d STALLS %0d",
+             values[0], values[1], values[2], values[3], values[4], values[5], values[6], values[7]);
+  endtask
+
   // Blocks per cycle over the window, from the quads returned. The stream's own count of
   // blocks per quad is scaled by REFILLS, in case the L0 kept a quad longer than the
   // generator allows for.
@@ -850,11 +872,7 @@ module vtc_tb;
     $display("FIGURE %s_end_ns %0.1f", figure, $realtime);
     wait_drained(3000);
 
-    for (int index = 0; index < 8; index++) begin
-      reg_read(REG_REQUESTS + 12'(4 * index), values[index]);
-    end
-    $display("REQUESTS %0d L0_HITS %0d L0_MISSES %0d L1_HITS %0d L1_MISSES %0d REFILLS %0d PARKED %0d STALLS %0d",
-             values[0], values[1], values[2], values[3], values[4], values[5], values[6], values[7]);
+    read_counters(values);
     rate = real'(blocks_per_quad) * real'(window_quads) / real'(window_cycles);
     rate = rate * real'(values[5]) / real'(blocks_per_quad * quads);
     $display("FIGURE %s_blocks_per_cycle %0.4f", figure, rate);
@@ -890,13 +908,95 @@ module vtc_tb;
     measure_refills(660, 4, "refill");
   endtask
 
-  // Lane 0 needs four blocks for each footprint, the other lanes one.
+  // Lane 0 needs four blocks for each footprint, the other lanes one, first in a random
+  // stream and then in a fixed one.
   task automatic test_uneven();
     start_unit(9'h0A5, 32);
     warm_regions();
     wait_drained(3000);
     clear_counters();
     measure_refills(380, 7, "uneven");
+    measure_fixed_stream();
+  endtask
+
+  // fixed stream, x and y of lanes 0 to 3 in each of 64 quads
+  logic [11:0] fixed_points [512];
+
+  function automatic logic [159:0] fixed_quad(int quad);
+    logic [159:0] address;
+    for (int lane = 0; lane < 4; lane++) begin
+      address[40*lane +: 40] = {12'h042, 4'd0, fixed_points[8*quad + 2*lane + 1], fixed_points[8*quad + 2*lane]};
+    end
+    return address;
+  endfunction
+
+  // The stream warms the L1 in one pass and is then sent 12 times back to back. Its rate
+  // runs from the texel transfer of the last quad of the first pass to that of the twelfth.
+  task automatic measure_fixed_stream();
+    logic [31:0] values [8];
+    logic [159:0] address;
+    longint unsigned cycles;
+    real rate;
+
+    foreach (fixed_points[index]) begin
+      fixed_points[index] = 'x;
+    end
+    $readmemh("tests/cases/uneven_stream.hex", fixed_points);
+    foreach (fixed_points[index]) begin
+      if ($isunknown(fixed_points[index])) begin
+        fail($sformatf("fixed stream entry %0d missing", index));
+        return;
+      end
+    end
+
+    // REQUESTER and L2_CREDITS are locked once STARTED, so the stream starts after a core reset.
+    core_reset_begin();
+    wait_cycles(4);
+    core_reset_end();
+    wait_registers_ready();
+    start_unit(9'h006, 16);
+
+    // warm pass
+    for (int quad = 0; quad < 64; quad++) begin
+      address = fixed_quad(quad);
+      push_quad(address[39:0], address[79:40], address[119:80], address[159:120]);
+    end
+    wait_drained(3000);
+    clear_counters();
+
+    // measured passes
+    transfer_cycles.delete();
+    transfer_log_open = 1'b1;
+    for (int pass = 0; pass < 12; pass++) begin
+      for (int quad = 0; quad < 64; quad++) begin
+        address = fixed_quad(quad);
+        push_quad(address[39:0], address[79:40], address[119:80], address[159:120]);
+      end
+    end
+    wait_drained(12000);
+    transfer_log_open = 1'b0;
+
+    read_counters(values);
+    if (transfer_cycles.size() != 12 * 64) begin
+      fail($sformatf("fixed stream: %0d texel transfers, expected %0d", transfer_cycles.size(), 12 * 64));
+      return;
+    end
+    cycles = transfer_cycles[12 * 64 - 1] - transfer_cycles[64 - 1];
+    rate = real'(11 * 64 * 7) / real'(cycles);
+    $display("FIGURE uneven_fixed_blocks_per_cycle %0.4f", rate);
+
+    if (values[4] != 0) begin
+      fail($sformatf("fixed stream: L1_MISSES %0d after the warm pass", values[4]));
+    end
+    if (values[1] != 0) begin
+      fail($sformatf("fixed stream: L0_HITS %0d, every footprint needs new blocks", values[1]));
+    end
+    if (values[5] != 32'(12 * 64 * 7)) begin
+      fail($sformatf("fixed stream: REFILLS %0d, expected %0d", values[5], 12 * 64 * 7));
+    end
+    if (rate < 0.99) begin
+      fail($sformatf("fixed stream: %0.4f blocks per cycle over %0d cycles, below 0.99", rate, cycles));
+    end
   endtask
 
   // Every lane keeps to the four quads of one block, so after the first pass every
@@ -1053,8 +1153,114 @@ module vtc_tb;
       tex_ready_mode = 0;
     end
 
-    // the waiting request stays unanswered in the final off state
+    // the waiting request stays unanswered while off
     quad_source.delete();
+
+    power_down_acceptance();
+  endtask
+
+  task automatic offer_quads();
+    while (quad_source.size() < 100) begin
+      push_quad(one_block_footprint(0), one_block_footprint(1), one_block_footprint(2), one_block_footprint(3));
+    end
+  endtask
+
+  task automatic power_up();
+    expect_off = 1'b0;
+    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_POWER);
+    wait_status(STATUS_ON, 1'b1, 200);
+    hold_power = 1'b1;
+  endtask
+
+  // The write is served at the third clk edge after E1, or at the fourth after a metastable
+  // crossing, and req_ready follows it within two cycles, so the count starts at the seventh.
+  task automatic write_ctrl_counted(logic [31:0] value);
+    stop_count = 0;
+    fork
+      reg_write(REG_CTRL, value);
+      begin
+        do begin
+          @(posedge hclk);
+        end while (!(hsel && htrans[1] && hready && hwrite && haddr == REG_CTRL));
+        @(posedge hclk);
+        repeat (6) @(posedge clk);
+        #(DRIVE_DELAY);
+        stop_count_open = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic close_count(string name);
+    for (int waited = 0; waited < 6000 && tx_pwr_req; waited++) begin
+      clk_step();
+    end
+    stop_count_open = 1'b0;
+    $display("%s: %0d quads accepted before tx_pwr_req fell", name, stop_count);
+    if (tx_pwr_req) begin
+      fail($sformatf("%s: tx_pwr_req never fell", name));
+    end
+    if (stop_count != 0) begin
+      fail($sformatf("%s: %0d quads accepted between the write and the fall of tx_pwr_req", name, stop_count));
+    end
+    if (expected.size() != 0) begin
+      fail($sformatf("%s: %0d quads outstanding after the power-down", name, expected.size()));
+    end
+    wait_status(STATUS_TX_PWR_ACK, 1'b0, 200);
+    expect_off = 1'b1;
+  endtask
+
+  // Quads are offered in every cycle, and none may be taken from a write that asks for a
+  // power-down, alone or behind an invalidate, until tx_pwr_req falls.
+  task automatic power_down_acceptance();
+    logic [31:0] control;
+
+    // POWER written 0 during a power-up, which a slow regulator holds open
+    hold_power = 1'b0;
+    regulator_delay_ns = 300.0;
+    offer_quads();
+    expect_off = 1'b0;
+    write_ctrl_counted(CTRL_ENABLE | CTRL_POWER);
+    for (int waited = 0; waited < 100 && !tx_pwr_req; waited++) begin
+      clk_step();
+    end
+    reg_write(REG_CTRL, CTRL_ENABLE);
+    if (!tx_pwr_req || tx_pwr_ack) begin
+      fail("POWER was written 0 outside the power-up");
+    end
+    close_count("POWER 0 during a power-up");
+    regulator_delay_ns = 23.7;
+
+    // POWER 0 and INVALIDATE in one write
+    offer_quads();
+    power_up();
+    wait_cycles(100);
+    if (expected.size() == 0) begin
+      fail("no quad in flight at the write of POWER 0 and INVALIDATE");
+    end
+    hold_power = 1'b0;
+    write_ctrl_counted(CTRL_ENABLE | CTRL_INVALIDATE);
+    close_count("POWER 0 with INVALIDATE");
+
+    // POWER 0 while an invalidate waits for slow L2 returns
+    offer_quads();
+    power_up();
+    l2_latency_min = 300;
+    l2_latency_max = 340;
+    wait_cycles(100);
+    hold_power = 1'b0;
+    write_ctrl_counted(CTRL_ENABLE | CTRL_POWER | CTRL_INVALIDATE);
+    reg_write(REG_CTRL, CTRL_ENABLE);
+    reg_read(REG_CTRL, control);
+    if (!control[2]) begin
+      fail("the invalidate was done before POWER was written 0");
+    end
+    l2_latency_min = 10;
+    l2_latency_max = 40;
+    close_count("POWER 0 behind INVALIDATE");
+
+    // back on, and the rest of the stream checked
+    power_up();
+    wait_drained(6000);
   endtask
 
   // Random walks across block edges at odd positions, one lane wrapping at 4095.
@@ -1871,6 +2077,9 @@ module vtc_tb;
     window_open = 1'b0;
     window_cycles = 0;
     window_quads = 0;
+    transfer_log_open = 1'b0;
+    stop_count_open = 1'b0;
+    stop_count = 0;
     l2_phase_peak = 0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
