@@ -194,7 +194,7 @@ module vtc_power_ctrl (
       slice_clock_force <= state_next == UP_RESET || state_next == UP_RELEASE || state_next == DOWN_RESET;
       slice_clock_allow <= state_next != SETTLE && state_next != OFF && state_next != UP_REQUEST && state_next != DOWN_WAIT;
       invalidate <= state_next == INV_PULSE;
-      accept_enable <= state_next == ON && ctrl_enable && !invalidating_next;
+      accept_enable <= state_next == ON && ctrl_enable && ctrl_power && !invalidating_next;
     end
   end
 
