@@ -1,8 +1,8 @@
 // Refill sequencer
 // Each lane must take its refills in the order of its sequence numbers. A decoded block
 // that its lane is owed now, with a refill credit, goes to the refill bus register. Any
-// other block waits in the hold register or is parked in slot {lane, seq} of the two
-// parking macros, and a parked block is read back once its lane is owed it. Each lane's
+// other block waits in one of four hold registers or is parked in slot {lane, seq} of the
+// two parking macros, and a parked block is read back once its lane is owed it. Each lane's
 // refill valid and credit register run on its slice's branch, while the one bus data
 // register that all four slices read stays on clk.
 module vtc_sequencer
@@ -51,10 +51,17 @@ module vtc_sequencer
   logic [LANES-1:0][CREDIT_W-1:0]  credits;
   logic [LANES-1:0][SLOTS-1:0]     parked;
 
-  logic                            hold_valid;
-  logic [LANE_W-1:0]               hold_lane;
-  logic [SEQ_W-1:0]                hold_seq;
-  logic [DECODED_W-1:0]            hold_data;
+  localparam int HOLDS = 4;
+  localparam int HOLD_W = $clog2(HOLDS);
+  logic [HOLDS-1:0]                hold_valid;
+  logic [HOLDS-1:0][LANE_W-1:0]    hold_lane;
+  logic [HOLDS-1:0][SEQ_W-1:0]     hold_seq;
+  logic [HOLDS-1:0][DECODED_W-1:0] hold_data;
+  logic [HOLDS-1:0]                hold_owed_each;
+  logic [HOLD_W-1:0]               hold_pick;
+  logic [HOLDS-1:0]                hold_free_each;
+  logic [HOLD_W-1:0]               hold_write;
+  logic [LANE_W-1:0]               sent_hold_lane;
 
   logic                            read_pending;
   logic [LANE_W-1:0]               read_lane;
@@ -75,7 +82,7 @@ module vtc_sequencer
   logic [LANE_W-1:0]               read_grant_lane;
   logic [SEQ_W-1:0]                read_grant_seq;
 
-  logic                            hold_clk;
+  logic [HOLDS-1:0]                hold_clk;
   logic                            refill_load;
   logic [LANES-1:0]                refill_next;
   logic                            refill_clk;
@@ -91,30 +98,52 @@ module vtc_sequencer
   end
 
   // A lane has room for one more block from the arbiter while its credits exceed its
-  // blocks in the last decoder stages and the hold register. Blocks further back reach
+  // blocks in the last decoder stages and the hold registers. Blocks further back reach
   // the bus late enough that credits returned meanwhile cover them.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [CREDIT_W-1:0] in_flight;
       in_flight = CREDIT_W'(stage2_valid & (stage2_lane == LANE_W'(lane)))
-                + CREDIT_W'(block_valid & (block_lane == LANE_W'(lane)))
-                + CREDIT_W'(hold_valid & (hold_lane == LANE_W'(lane)));
+                + CREDIT_W'(block_valid & (block_lane == LANE_W'(lane)));
+      for (int index = 0; index < HOLDS; index++) begin
+        in_flight = in_flight + CREDIT_W'(hold_valid[index] & (hold_lane[index] == LANE_W'(lane)));
+      end
       room[lane] = (credits[lane] + CREDIT_W'(credit_return[lane])) > in_flight;
     end
   end
 
-  // bus slot: parked read data first, then the hold register, then the decoder
+  // bus slot: parked read data first, then the hold registers, then the decoder
   assign block_owed = block_valid & (block_seq == next_owed[block_lane]) & credit_ok[block_lane];
-  assign hold_owed = hold_valid & (hold_seq == next_owed[hold_lane]) & credit_ok[hold_lane];
+  always_comb begin
+    hold_pick = '0;
+    for (int index = HOLDS - 1; index >= 0; index--) begin
+      hold_owed_each[index] = hold_valid[index] & (hold_seq[index] == next_owed[hold_lane[index]]) & credit_ok[hold_lane[index]];
+      if (hold_owed_each[index]) begin
+        hold_pick = HOLD_W'(index);
+      end
+    end
+  end
+  assign hold_owed = |hold_owed_each;
+  assign sent_hold_lane = hold_lane[hold_pick];
   assign send_hold = ~read_pending & hold_owed;
   assign send_block = ~read_pending & ~hold_owed & block_owed;
 
-  // A block that is not sent moves into the hold register when it frees, and is parked
-  // only when the hold register stays full. The hold register itself is never parked.
-  // Parked reads win the port, so the decoder holds for a cycle when its block must be
-  // parked while a read goes out.
+  // A block that is not sent moves into a free hold register, and is parked only when all
+  // four stay full. Held blocks are never parked. The four registers keep the early blocks
+  // of lanes that run ahead of the texel join off the single parking port. Parked reads
+  // win the port, so the decoder holds for a cycle when its block must be parked while a
+  // read goes out.
   assign block_left = block_valid & ~send_block;
-  assign hold_free = ~hold_valid | send_hold;
+  always_comb begin
+    hold_write = '0;
+    for (int index = HOLDS - 1; index >= 0; index--) begin
+      hold_free_each[index] = ~hold_valid[index] | (send_hold & (hold_pick == HOLD_W'(index)));
+      if (hold_free_each[index]) begin
+        hold_write = HOLD_W'(index);
+      end
+    end
+  end
+  assign hold_free = |hold_free_each;
   assign block_to_hold = block_left & hold_free;
   assign park_write = block_left & ~hold_free & ~read_start;
   assign block_stall = block_left & ~hold_free & read_start;
@@ -150,7 +179,7 @@ module vtc_sequencer
   // lanes moved on this cycle
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      advance[lane] = (send_hold & (hold_lane == LANE_W'(lane)))
+      advance[lane] = (send_hold & (sent_hold_lane == LANE_W'(lane)))
                     | (send_block & (block_lane == LANE_W'(lane)))
                     | (read_start & read_grant[lane]);
     end
@@ -199,10 +228,12 @@ module vtc_sequencer
       if (park_write) begin
         parked[block_lane][block_seq] <= 1'b1;
       end
-      if (block_to_hold) begin
-        hold_valid <= 1'b1;
-      end else if (send_hold) begin
-        hold_valid <= 1'b0;
+      for (int index = 0; index < HOLDS; index++) begin
+        if (block_to_hold && hold_write == HOLD_W'(index)) begin
+          hold_valid[index] <= 1'b1;
+        end else if (send_hold && hold_pick == HOLD_W'(index)) begin
+          hold_valid[index] <= 1'b0;
+        end
       end
       read_pending <= read_start;
       read_lane <= read_grant_lane;
@@ -216,7 +247,7 @@ module vtc_sequencer
       if (read_pending) begin
         refill_next[lane] = (read_lane == LANE_W'(lane));
       end else if (send_hold) begin
-        refill_next[lane] = (hold_lane == LANE_W'(lane));
+        refill_next[lane] = (sent_hold_lane == LANE_W'(lane));
       end else begin
         refill_next[lane] = send_block & (block_lane == LANE_W'(lane));
       end
@@ -242,18 +273,20 @@ module vtc_sequencer
     assign refill_valid[lane] = sent;
   end
 
-  // hold register
-  vtc_clock_gate u_hold_gate (
-    .clk(clk),
-    .enable(block_to_hold),
-    .scan_en(scan_en),
-    .gated_clk(hold_clk)
-  );
+  // hold registers
+  for (genvar index = 0; index < HOLDS; index++) begin : g_hold
+    vtc_clock_gate u_hold_gate (
+      .clk(clk),
+      .enable(block_to_hold & (hold_write == HOLD_W'(index))),
+      .scan_en(scan_en),
+      .gated_clk(hold_clk[index])
+    );
 
-  always_ff @(posedge hold_clk) begin
-    hold_lane <= block_lane;
-    hold_seq <= block_seq;
-    hold_data <= block_data;
+    always_ff @(posedge hold_clk[index]) begin
+      hold_lane[index] <= block_lane;
+      hold_seq[index] <= block_seq;
+      hold_data[index] <= block_data;
+    end
   end
 
   // refill bus data
@@ -270,19 +303,29 @@ module vtc_sequencer
     if (read_pending) begin
       refill_data <= park_data;
     end else if (send_hold) begin
-      refill_data <= hold_data;
+      refill_data <= hold_data[hold_pick];
     end else begin
       refill_data <= block_data;
     end
   end
 
   // activity
+  logic [LANES-1:0][HOLDS-1:0] hold_lanes_of;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < HOLDS; index++) begin
+        hold_lanes_of[lane][index] = hold_lane[index] == LANE_W'(lane);
+      end
+    end
+  end
+
   always_comb begin
     credits_full = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       wake[lane] = (parked[lane] != '0)
                  | (read_pending & (read_lane == LANE_W'(lane)))
-                 | (hold_valid & (hold_lane == LANE_W'(lane)))
+                 | ((hold_valid & hold_lanes_of[lane]) != '0)
                  | (block_valid & (block_lane == LANE_W'(lane)))
                  | (stage2_valid & (stage2_lane == LANE_W'(lane)))
                  | refill_valid[lane]
@@ -291,6 +334,6 @@ module vtc_sequencer
     end
   end
 
-  assign idle = (parked == '0) & ~read_pending & ~hold_valid & ~|refill_valid & ~|credit_return & credits_full;
+  assign idle = (parked == '0) & ~read_pending & ~|hold_valid & ~|refill_valid & ~|credit_return & credits_full;
 
 endmodule

@@ -42,7 +42,7 @@ TOP_UNITS = [
     ]),
     ("Sequencer", "u_sequencer", [
         ("refill bus register", r"u_sequencer\.refill_data\["),
-        ("hold register", r"u_sequencer\.hold_data\["),
+        ("hold registers", r"u_sequencer\.hold_data\["),
     ]),
     ("L2 port", "u_l2_port", [
         ("L2 miss FIFOs", r"u_l2_port\.g_bank\[\d+\]\.u_fifo\."),
