@@ -47,9 +47,10 @@ name, and a run that has not been made yet is marked "not yet run".
        block costs a write and a read on the one port, giving 4 blocks in 5
        cycles against a goal of 0.99.
      - high
-     - The decoder arbiter prefers a result its lane is owed now, and a
-       one-block hold register after the decoder lets a parked read and a
-       decoder result share a cycle.
+     - The decoder arbiter prefers a result its lane is owed now, and four
+       hold registers after the decoder let a parked read and a decoder
+       result share a cycle and keep the early blocks of lanes that run ahead
+       off the parking port.
      - ``workload`` (``refill_blocks_per_cycle`` and the parked fraction, with
        bank conflicts in the traffic)
    * - R4
@@ -176,8 +177,11 @@ name, and a run that has not been made yet is marked "not yet run".
      - medium
      - Each lane has 4 refill credits and 4 buffer entries, from the 4-cycle
        loop. The uneven stream (lane 0 at x = y = 3 mod 4, the others one
-       block each) is in the throughput runs. It measured 0.964 blocks a
-       cycle (see T1), so the case is still open.
+       block each) is in the throughput runs, as a random stream and as a
+       fixed one of 64 quads sent 12 times. With four hold registers after
+       the decoder the fixed stream measures 0.994 blocks a cycle and the
+       random one 0.972 to 0.990 over seeds 1 to 7, so the case is still
+       open.
      - ``uneven``
    * - P1
      - A miss blocked in stage C (no free waiter slot, no free entry, or all
@@ -201,11 +205,12 @@ name, and a run that has not been made yet is marked "not yet run".
      - high
      - Quads are numbered and each bank's crossbar arbiter sends the oldest
        quad first. A lane stops issuing 8 quads ahead of the texel join. The
-       result buffers hold a result that is not owed yet. The testbench,
-       signoff bench run on the RTL at the merge of the age-ordered
-       arbitration, measured 1.002 blocks a cycle with nothing parked on the
-       peak workload and 0.964 on the uneven stream, which is still short of
-       one block a cycle.
+       result buffers hold a result that is not owed yet. Four hold
+       registers after the decoder keep the blocks of lanes waiting on the
+       join. The fixed uneven stream parked 947 of 5,376 blocks at 0.892
+       blocks a cycle with one hold register, and parks 2 at 0.994 with four
+       (RTL of commit 9b0796d), still short of one block a cycle. The peak
+       workload parks nothing.
      - ``uneven``, ``workload``
    * - C1
      - The corrected size still leaves the whole unit at

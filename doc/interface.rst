@@ -623,12 +623,12 @@ Where requests meet
        slots are full, or the lane has gone 3 cycles without a refill. Only
        then can it be parked.
    * - A parked read and a decoder result in the same cycle
-     - The parked block takes the refill bus. The decoder result goes to the
-       hold register. If the hold register is full the decoder holds for a
+     - The parked block takes the refill bus. The decoder result goes to a
+       free hold register. If all four are full the decoder holds for a
        cycle, because the read has the parking port.
    * - Two blocks want the refill bus in one cycle
      - The parked block read in the previous cycle goes first, then the hold
-       register, then the decoder output. The others wait.
+       registers, then the decoder output. The others wait.
    * - A decoded block for slot {lane, seq}
      - The slot is always empty, because a lane's outstanding sequence numbers
        differ modulo 16.

@@ -386,7 +386,7 @@ the limit we made these cuts, and the models do not check what they remove:
   because a lookup step reads the L1 at once and cannot see a stale tag. The
   order that the RTL gives then (replays ahead of that request) is reached in
   the model when the request arrives just after the fill.
-- The decoder's two stages, the hold register beside the parking macros and
+- The decoder's two stages, the hold registers beside the parking macros and
   the single parking port are not modelled. A decoded block reaches the
   sequencer in the step that takes it from the result FIFO.
 

@@ -323,9 +323,9 @@ Result buffers and decoder arbiter
 Each bank's results enter a result buffer of ``BANK_RSP_CREDITS`` slots, which
 can leave in any order, with an age matrix for their arrival order. One result
 a cycle goes to the decoder input register. A lane is owed the first sequence
-number not yet taken into the decoder, the hold register or parking. It has
+number not yet taken into the decoder, the hold registers or parking. It has
 room while its refill credits exceed its blocks in the last two decoder stages
-and the hold register. The arbiter takes
+and the hold registers. The arbiter takes
 
 #. a slot whose result is owed and whose lane has room, preferring lanes whose
    texel FIFO is empty, because the texel join waits for them,
@@ -359,12 +359,13 @@ with one valid for each lane (``refill_valid``), seen by all four slices. Each
 cycle the bus register takes one block, in this order of priority:
 
 #. the parked block read in the previous cycle,
-#. the block in the hold register, if its lane is owed it and has a credit,
+#. a block in a hold register, if its lane is owed it and has a credit (the
+   lowest-numbered register first),
 #. the decoder output, on the same condition.
 
-A decoder output that is not sent moves into the one-block hold register if
-that is free, and is otherwise written to parking slot {lane, seq}. The hold
-register itself is never parked. A parked block is read when its lane is owed
+A decoder output that is not sent moves into a free one of four hold
+registers, and is otherwise written to parking slot {lane, seq}. Held blocks
+are never parked. A parked block is read when its lane is owed
 it and has a credit. Parked reads win the single port, so the decoder holds
 for a cycle when its block must be parked while a read goes out. Sending a
 block, or starting the read of a parked one, takes the lane's credit and
@@ -512,11 +513,13 @@ macros. With a parked fraction f the port carries 2f operations a block, and
 the refill rate holds while f stays under one half. Blocks are parked when
 lanes that need one block a footprint run ahead of a lane that needs four,
 which saturated the port at 0.62 blocks a cycle in the first RTL (design
-review, case T1). Three measures keep f low: the crossbar sends the oldest quad
-first, a lane stops issuing 8 quads ahead of the texel join, and the result
-buffers hold results not yet owed. The measured rates are in *Verification*,
-section Results. The uneven stream is still short of one block a cycle, and its
-goal is not among the locked limits.
+review, case T1). Four measures keep f low: the crossbar sends the oldest quad
+first, a lane stops issuing 8 quads ahead of the texel join, the result
+buffers hold results not yet owed, and four hold registers after the decoder
+keep the blocks of the lanes that run ahead, whose refill buffers wait on the
+join, until their credits return. The measured rates are in *Verification*,
+section Results. The uneven stream is still slightly short of one block a
+cycle, and its goal is not among the locked limits.
 
 Sizes and margins
 -----------------

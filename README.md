@@ -42,7 +42,7 @@ The figures name the run that gave them (records in `runs/`).
 |---|---|---|---|
 | L0-hit throughput | >= 3.99 footprints/cycle | 4.0 | bench `hits` |
 | refill throughput, peak workload | >= 0.99 blocks/cycle | 0.998, parked fraction 0 | bench `workload` in `top-signoff-1` |
-| refill throughput, uneven stream | 1 block/cycle | 0.961 on seed 1, 0.928 to 0.980 over seeds 1 to 7 (open) | bench `uneven` in `slice-signoff-6`; verification document, section Uneven stream |
+| refill throughput, uneven stream | 1 block/cycle | 0.994 on the fixed stream, 0.981 on the random one; 0.972 to 0.990 over random seeds 1 to 7, not a bound for every such stream (open) | bench `uneven` in `top-function-s16` (RTL 9b0796d); verification document, section Uneven stream |
 | all-hit latency | <= 5 cycles | 4 | bench `hits` |
 | coverage, lines and branches | >= 90% | top 100% / 99.75%, slice 100% / 100% | `signoff --only coverage` |
 | slice cells (planned 22,000) | ceiling 44,000 | 42,220 at synthesis, `L0_ENTRIES` = 6 | `slice-place-7` |
@@ -133,8 +133,8 @@ port margin), the request lane gate enables (-34.0 ps) and `pick_block` into the
 routed figures of `top-signoff-1` (setup, hold, port skew, clock slew, slew and capacitance,
 IR on the old grid) stand. The top's mutant score is 24 of 30 against 26; none of the six survivors
 shows at the ports (verification document, section Mutants). Also open: the
-uneven-stream throughput (0.961; a six-block refill buffer reached one block a cycle in
-simulation but needs a new slice), flat timing, idle power after repair and the power
+uneven-stream throughput (0.994 on the bench's fixed stream with four hold registers
+after the decoder, 0.972 to 0.990 on random ones), flat timing, idle power after repair and the power
 sequence on final netlists. Earlier records
 are in `runs/slice_second_pass.rst`, `runs/top_grid.rst`, `runs/top_repair.rst`,
 `runs/top_branch_clocks.rst`, `runs/first_full_pass.rst`, `runs/views_and_top_tree.rst`
