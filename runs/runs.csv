@@ -148,3 +148,5 @@ top-grt-19,vtc_top,top-cts-14,stopped by hand 8 min into the global route to reb
 top-cts-15,vtc_top,top-place-15; flow at cc01dcd (SRAM clock buffers brought to the groups' target),clock tree and repair (13841 hold buffers),-136.5 (336 endpoints; +65.2 at FF),-4327.6,-25.1 / -71.0 (13 and 294 endpoints),,not routed,,,top_rebuild.rst
 top-grt-20,vtc_top,top-cts-15 (commit cc01dcd; 8 threads; 44 min),global route and repair on its wires (0 overflow; 807 buffers for slew; 26 for setup; 1615 hold buffers with 20 ps more margin behind the input ports; 2 slew violations left),-53.4 (226 endpoints; l2_rsp_data into response_data; +48.7 at FF),-2984.5,-8.8 / +3.8 (1 and 0 endpoints),0,not routed,,,top_rebuild.rst
 top-grt-t5,vtc_top,trial: top-cts-15 with GLOBAL_ROUTE_PORT_HOLD_MARGIN=0 on the command line (8 threads),global route and repair on its wires (0 overflow; 807 buffers for slew; 26 for setup; 779 hold buffers; 2 slew violations left),-37.4 (95 endpoints; +50.5 at FF),-752.7,-24.7 / +1.5 (1 and 0 endpoints),0,not routed,,,top_rebuild.rst
+top-function-s16,vtc_top,RTL of commit 9b0796d (four hold registers; power controller accepts only while POWER is 1),function checks (lock design bench coverage mutants goals): bench 16 of 16 (uneven fixed stream 0.994; random 0.981; workload 0.998 parked 0); coverage 4 of 4; mutants 25 of 30 (bar 26) and control passing,,,,,,,,uneven_hold_registers.rst
+slice-function-s16,vtc_slice,RTL of commit 9b0796d,function checks (lock design bench coverage mutants): bench 15 of 15; coverage 3 of 3; mutants passing,,,,,,,,uneven_hold_registers.rst
