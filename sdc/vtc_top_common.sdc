@@ -87,7 +87,10 @@ set_output_delay {*}$core -max 450 [get_ports tx_pwr_req]
 set_output_delay {*}$core -min 0 [get_ports tx_pwr_req]
 
 # The regulator acknowledge is asynchronous and enters through a two-flop synchroniser. We bound its
-# wire to the first stage and drop the hold check.
+# wire to the first stage and drop the hold check. The input delay on clk only gives the path a
+# launch, because without one OpenSTA counts the first stage as an unconstrained endpoint; the max
+# delay replaces its setup check.
+set_input_delay 0 -clock clk [get_ports tx_pwr_ack]
 set_max_delay 500 -ignore_clock_latency -from [get_ports tx_pwr_ack]
 set_false_path -hold -from [get_ports tx_pwr_ack]
 
