@@ -117,6 +117,16 @@ the unchanged wires, stopped at 515 markers on the slice (`slice-eco-6`) and is 
 checks on that database: SLVT share 11.0%, scan shift 10 of 10. The slice's views were
 written again from it.
 
+Closed at commits 8740aea to 2e1d3a3 (record `runs/uneven_hold_registers.rst`): the power
+controller accepts quads only while `POWER` is 1, so none is taken between an invalidate or a
+power-up and a power-down behind it (bench run `power`); the sequencer has four hold registers
+after the decoder, which take the bench's fixed uneven stream from 0.892 to 0.994 blocks a
+cycle; the placed check counts OpenSTA's singular messages ("There is 1 unconstrained
+endpoint.") and combinational loops, and CI runs it once on a bad case that must fail. The
+mended check found the regulator acknowledge's first synchroniser stage unconstrained at the
+top, which an input delay on `clk` now closes; CI synthesizes the top on views of the global-placed slice and runs its early sign-off.
+These change the top's RTL and constraints, so the top's layout figures below predate them.
+
 Open at the top (records `runs/top_clock_trunks.rst`, `runs/top_branch_registers.rst` and
 `runs/top_l2_return.rst`): the clock tree is built from trunks, with the branch registers
 beside their slices, the gates at their registers and the centre's ungated registers in
