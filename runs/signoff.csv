@@ -3,11 +3,12 @@ vtc_slice,bench_hit_footprints_per_cycle,4
 vtc_slice,bench_hit_latency_cycles,4
 vtc_slice,bench_parked_fraction,0
 vtc_slice,bench_refill_blocks_per_cycle,0.998
-vtc_slice,bench_refill_end_ns,2887.1
-vtc_slice,bench_refill_start_ns,1067.1
-vtc_slice,bench_uneven_blocks_per_cycle,0.9607
-vtc_slice,bench_uneven_end_ns,2887.1
-vtc_slice,bench_uneven_start_ns,1067.1
+vtc_slice,bench_refill_end_ns,2897.1
+vtc_slice,bench_refill_start_ns,1077.1
+vtc_slice,bench_uneven_blocks_per_cycle,0.9813
+vtc_slice,bench_uneven_end_ns,2897.1
+vtc_slice,bench_uneven_fixed_blocks_per_cycle,0.9941
+vtc_slice,bench_uneven_start_ns,1077.1
 vtc_slice,cell_area_um2,7058.16
 vtc_slice,core_area_um2,17202.7
 vtc_slice,die_area_um2,17785.7
@@ -24,11 +25,12 @@ vtc_top,bench_hit_footprints_per_cycle,4
 vtc_top,bench_hit_latency_cycles,4
 vtc_top,bench_parked_fraction,0
 vtc_top,bench_refill_blocks_per_cycle,0.998
-vtc_top,bench_refill_end_ns,2887.1
-vtc_top,bench_refill_start_ns,1067.1
-vtc_top,bench_uneven_blocks_per_cycle,0.9607
-vtc_top,bench_uneven_end_ns,2887.1
-vtc_top,bench_uneven_start_ns,1067.1
+vtc_top,bench_refill_end_ns,2897.1
+vtc_top,bench_refill_start_ns,1077.1
+vtc_top,bench_uneven_blocks_per_cycle,0.9813
+vtc_top,bench_uneven_end_ns,2897.1
+vtc_top,bench_uneven_fixed_blocks_per_cycle,0.9941
+vtc_top,bench_uneven_start_ns,1077.1
 vtc_top,cell_area_um2,7581.43
 vtc_top,core_area_um2,113812
 vtc_top,die_area_um2,117066
