@@ -147,9 +147,17 @@ module vtc_tb;
   logic [33:0] l2_lines [$];
   int l2_phase_peak;
 
+  // L2 round trip of each return, from the request cycle of its tag to the return cycle
+  longint unsigned l2_request_cycle [32];
+  int l2_round_trips [$];
+
   always @(posedge clk) begin
+    if (rst_n && l2_rsp_valid) begin
+      l2_round_trips.push_back(int'(cycle - l2_request_cycle[l2_rsp_tag]));
+    end
     if (rst_n && l2_req_valid) begin
       l2_lines.push_back(l2_req_data[33:0]);
+      l2_request_cycle[l2_req_data[38:34]] = cycle;
     end
     if (l2_outstanding > l2_phase_peak) begin
       l2_phase_peak = l2_outstanding;
@@ -211,6 +219,7 @@ module vtc_tb;
   longint unsigned quads_checked;
   int hit_latency_max;
   int hit_latency_count;
+  int isolated_latency;
   int progress_cycles;
   logic tex_hold_valid;
   logic [511:0] tex_hold_data;
@@ -444,6 +453,7 @@ module vtc_tb;
 
     if (entry.measure && entry.isolated) begin
       latency = int'(head_valid_cycle - entry.accept_cycle);
+      isolated_latency = latency;
       hit_latency_count++;
       if (latency > hit_latency_max) begin
         hit_latency_max = latency;
@@ -1702,8 +1712,74 @@ module vtc_tb;
     check_counters(60, 0, 240, 230, 10, 240);
   endtask
 
+  // One quad sent with the unit drained, so that it is the only one in flight. Its texels
+  // must come exactly base cycles after the request, plus the L2 round trip when it takes a
+  // line from the L2.
+  task automatic isolated_quad(logic [39:0] lanes [4], int lines, int base, string path);
+    int measured;
+    int expected_latency;
+
+    wait_drained(3000);
+    wait_status(STATUS_DRAINED, 1'b1, 50);
+    l2_round_trips.delete();
+    measured = hit_latency_count;
+    push_quad(lanes[0], lanes[1], lanes[2], lanes[3], 1'b1);
+    wait_drained(3000);
+
+    if (hit_latency_count != measured + 1) begin
+      fail($sformatf("%s: quad not measured as isolated", path));
+      return;
+    end
+    if (l2_round_trips.size() != lines) begin
+      fail($sformatf("%s: %0d L2 returns, expected %0d", path, l2_round_trips.size(), lines));
+      return;
+    end
+    expected_latency = base + (lines > 0 ? l2_round_trips[0] : 0);
+    $display("%s: L2 round trip %0d, texels after %0d cycles, expected %0d", path,
+             lines > 0 ? l2_round_trips[0] : 0, isolated_latency, expected_latency);
+    if (isolated_latency != expected_latency) begin
+      fail($sformatf("%s: texels %0d cycles after the request, expected %0d", path, isolated_latency,
+                     expected_latency));
+    end
+  endtask
+
+  // Isolated quads in which one lane misses the L1 and the other three hit their L0 take
+  // 25 + T cycles. A second quad takes another block of the same line, an L1 hit, in 18.
+  // Every lane misses in bank 0 first and then in the banks in turn.
+  task automatic case_isolated_latency();
+    logic [39:0] hit_lanes [4];
+    logic [39:0] lanes [4];
+    int bank;
+    int set;
+
+    tex_ready_mode = 0;
+    l2_latency_min = 20;
+    l2_latency_max = 60;
+    for (int lane = 0; lane < 4; lane++) begin
+      hit_lanes[lane] = line_block(HANDLE_BC1, lane, 0, 96, 0);
+    end
+    push_quad(hit_lanes[0], hit_lanes[1], hit_lanes[2], hit_lanes[3]);
+    wait_drained(3000);
+    clear_counters();
+
+    for (int round = 0; round < 2; round++) begin
+      for (int miss_lane = 0; miss_lane < 4; miss_lane++) begin
+        bank = (round == 0) ? 0 : 3 - miss_lane;
+        set = 4 * round + miss_lane;
+        lanes = hit_lanes;
+        lanes[miss_lane] = line_block(HANDLE_BC4, bank, set, 97, 0);
+        isolated_quad(lanes, 1, 25, $sformatf("lane %0d L1 miss in bank %0d", miss_lane, bank));
+        lanes[miss_lane] = line_block(HANDLE_BC4, bank, set, 97, 1);
+        isolated_quad(lanes, 0, 18, $sformatf("lane %0d L1 hit in bank %0d", miss_lane, bank));
+      end
+    end
+
+    check_counters(16, 48, 16, 8, 8, 16);
+  endtask
+
   // Directed cases first, with a long L2 latency, then lines that collide at random:
-  // many lines of one bank and set, and lanes that share lines.
+  // many lines of one bank and set, and lanes that share lines. Isolated quads close the
+  // run, for the miss and hit latency.
   task automatic test_l1_miss();
     logic [31:0] l1_misses;
     logic [31:0] l1_hits;
@@ -1763,6 +1839,8 @@ module vtc_tb;
     if (l1_misses == 32'(l2_taken - lines_before)) begin
       fail("no bank request joined an outstanding miss");
     end
+
+    case_isolated_latency();
   endtask
 
   // One L2 credit, returned late.
@@ -2071,6 +2149,7 @@ module vtc_tb;
     quads_checked = 0;
     hit_latency_max = 0;
     hit_latency_count = 0;
+    isolated_latency = 0;
     progress_cycles = 0;
     tex_hold_valid = 1'b0;
     tex_hold_data = '0;
