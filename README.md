@@ -141,7 +141,7 @@ global route are `l2_rsp_data` into the response register (-53.4 ps, hold buffer
 port margin), the request lane gate enables (-34.0 ps) and `pick_block` into the decoder
 (-23.7 ps) (record `runs/top_rebuild.rst`). Until the top is routed again, the
 routed figures of `top-signoff-1` (setup, hold, port skew, clock slew, slew and capacitance,
-IR on the old grid) stand. The top's mutant score is 24 of 30 against 26; none of the six survivors
+IR on the old grid) stand. The top's mutant score is 25 of 30 against 26 (`top-function-s16`); none of the five survivors
 shows at the ports (verification document, section Mutants). Also open: the
 uneven-stream throughput (0.994 on the bench's fixed stream with four hold registers
 after the decoder, 0.972 to 0.990 on random ones), flat timing, idle power after repair and the power
