@@ -40,8 +40,19 @@ proc ::repair_design_helper { } {
   unset_clock_uncertainty -hold $port_clock_pins
 
   detailed_placement
-  global_route -end_incremental -resistance_aware \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_nets.rpt
+
+  # The incremental route can stop on an edge usage of 65535 (GRT-0229), an
+  # underflow of the router's 16-bit usage count and not congestion
+  # (top-grt-21, after 2,106 hold buffers). Every net is then routed again.
+  if { [catch { global_route -end_incremental -resistance_aware \
+                  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_nets.rpt } message] } {
+    if { ![string match "*GRT-0229*" $message] && ![string match "*GRT-0228*" $message] } {
+      error $message
+    }
+    puts "grt: incremental route stopped ($message), every net routed again"
+    global_route -resistance_aware \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_nets.rpt
+  }
   estimate_parasitics -global_routing
   file delete ${spef}_slow.spef ${spef}_fast.spef
 }
