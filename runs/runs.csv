@@ -150,3 +150,9 @@ top-grt-20,vtc_top,top-cts-15 (commit cc01dcd; 8 threads; 44 min),global route a
 top-grt-t5,vtc_top,trial: top-cts-15 with GLOBAL_ROUTE_PORT_HOLD_MARGIN=0 on the command line (8 threads),global route and repair on its wires (0 overflow; 807 buffers for slew; 26 for setup; 779 hold buffers; 2 slew violations left),-37.4 (95 endpoints; +50.5 at FF),-752.7,-24.7 / +1.5 (1 and 0 endpoints),0,not routed,,,top_rebuild.rst
 top-function-s16,vtc_top,RTL of commit 9b0796d (four hold registers; power controller accepts only while POWER is 1),function checks (lock design bench coverage mutants goals): bench 16 of 16 (uneven fixed stream 0.994; random 0.981; workload 0.998 parked 0); coverage 4 of 4; mutants 25 of 30 (bar 26) and control passing,,,,,,,,uneven_hold_registers.rst
 slice-function-s16,vtc_slice,RTL of commit 9b0796d,function checks (lock design bench coverage mutants): bench 15 of 15; coverage 3 of 3; mutants passing,,,,,,,,uneven_hold_registers.rst
+slice-signoff-9,vtc_slice,slice-eco-10 (rebuild of commit 8740aea; slice-place-13 +0.1; slice-cts-10 -10.7; slice-grt-11 -13.8 (118); slice-route-7 0 violations in 57 min; slice-eco-10 +2.0 hold 17.7 / 4.1),full sign-off: 28 passed; record failed (bench figures moved by the new RTL),,,,,,,,uneven_hold_registers.rst
+slice-signoff-10,vtc_slice,slice-eco-10 with bench figures recorded (commit 1adf5c3),full sign-off: SIGNOFF PASS (29 passed),,,,,,,,uneven_hold_registers.rst
+top-place-16,vtc_top,RTL 9b0796d and SDC 2e1d3a3 on slice-eco-10 views (42227 cells at synthesis; 8 threads),placement and placed checks pass (func +0.8 at SS; hold_lane to refill_data +1.0),+0.8 (func),0.0,+12.6 / -3.5,,not routed,,,uneven_hold_registers.rst
+top-cts-16,vtc_top,top-place-16,clock tree and repair (14875 hold buffers; hold repair stopped at RSZ-0060 max buffer count),-85.8 (268 endpoints; +110.2 at FF),-3334.8,-34.9 / -80.1 (17 and 288 endpoints),,not routed,,,uneven_hold_registers.rst
+top-grt-21,vtc_top,top-cts-16 (commit 2e1d3a3),failed: GRT-0229 edge usage 65535 (router usage underflow) in the incremental route after 2106 hold buffers,,,,,not routed,,,uneven_hold_registers.rst
+top-grt-22,vtc_top,top-cts-16 (commit ab2c538; full resistance-aware route after the incremental route stopped on GRT-0229),global route and repair on its wires,-28.2 (138 endpoints; +156.4 at FF),-1275.7,-13.1 / -6.8 (1 and 4 endpoints),0,not routed,,,uneven_hold_registers.rst

@@ -67,3 +67,25 @@ short of one block a cycle, and the figures above are measurements of the
 streams named, not a bound for every stream of this kind. The four registers
 add 1,554 flops to the centre, next to the sequencer. Their effect on the top's
 timing is read from the next placement of the top.
+
+Layout of the new RTL
+---------------------
+
+The slice was rebuilt from committed files with the same figures as before
+and signs off (``slice-signoff-10``, SIGNOFF PASS, after the bench figures were
+recorded again). The top was built on its views through global route:
+
+================  ==============================================================
+run               result
+================  ==============================================================
+``top-place-16``  42,227 cells at synthesis; func +0.8 ps at SS, the hold
+                  registers' select into ``refill_data`` at +1.0 ps
+``top-cts-16``    -85.8 ps at SS (268 endpoints), hold -34.9 / -80.1 ps; hold
+                  repair stopped at 14,875 buffers (RSZ-0060)
+``top-grt-21``    failed: ``GRT-0229 ... usage=65535 limit=3400`` in the
+                  incremental route after repair
+``top-grt-22``    -28.2 ps at SS (138 endpoints, TNS -1,275.7 ps), hold
+                  -13.1 / -6.8 ps, after every net was routed again
+================  ==============================================================
+
+The top's detailed route, ECO stage, GDS and sign-off did not run.
