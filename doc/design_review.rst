@@ -214,7 +214,7 @@ name, and a run that has not been made yet is marked "not yet run".
      - ``uneven``, ``workload``
    * - C1
      - The corrected size still leaves the whole unit at
-       4 x 42,220 + 39,844 = 208,724 cells against the requirements' estimate
+       4 x 42,220 + 42,221 = 211,101 cells against the requirements' estimate
        of about 105,000. The whole L0 is 13,117 cells of a slice, so no setting
        of ``L0_ENTRIES`` closes the gap. Most of the excess is storage,
        for example the four-block refill buffer (2,052 flops in each slice) and

@@ -462,24 +462,29 @@ slice alone, for the slice's own implementation and sign-off.
      - ``u_slice0`` to ``u_slice3``
      - primary ``SS_VDD_TX``, states ``ON`` and ``OFF`` (simstate
        ``CORRUPT``), default isolation supply ``SS_VDD``
-   * - Isolation ``iso_tx_outputs``
-     - outputs of ``PD_TX``
-     - location parent, supply ``SS_VDD``, signal ``clamp_open`` active low,
-       clamp value 0
+   * - Isolation ``iso_tx_slice0`` to ``iso_tx_slice3``
+     - outputs of ``u_slice0`` to ``u_slice3``, one strategy each
+     - location parent, supply ``SS_VDD``, signal ``g_boundary[i]/u_clamp/open``
+       active low, clamp value 0
    * - Interface cells ``iso_tx_clamps``
-     - for ``iso_tx_outputs``
+     - for the four strategies
      - ``AND2x2``, ``AND2x4`` and ``AND2x6`` in the R, L and SL flavours
 
 The clamps already exist in the RTL and the netlists: one AND2 per slice
 output bit, named ``g_boundary[i].u_clamp.g_bit[n].u_and``, 301 for each
-slice. The isolation strategy describes these cells, and
-``use_interface_cell`` ties it to the AND2 cells, so that a tool reading the UPF
+slice. The isolation strategies describe these cells, and
+``use_interface_cell`` ties them to the AND2 cells, so that a tool reading the UPF
 maps the strategy onto the existing clamps instead of inserting a second set.
 The flow may resize a clamp or change its threshold voltage, which is why every
 AND2 size and flavour is listed. No UPF-aware implementation or simulation
 tool is installed here, so no such tool has read these files. The project's own
-reader in ``scripts/power_sequence.py`` reads every command in them. ``clamp_open`` is ``~clamp | scan_en``, and
-``clamp`` comes from the power controller, so ``scan_en`` must be 0 whenever
+reader in ``scripts/power_sequence.py`` reads every command in them.
+
+Each slice has a clamp register of its own, so each slice has its own
+strategy. Its signal is the clamp module's enable port, which is
+``clamp_open[i]`` of the top, ``~clamp | scan_en``. The UPF names the port
+because flat synthesis keeps that name for the net and drops the top's. The
+clamp comes from the power controller, so ``scan_en`` must be 0 whenever
 ``VDD_TX`` may be off.
 
 There is no power switch, retention or level shifter. The board regulator

@@ -529,11 +529,11 @@ Flops and cells of each unit
 
 Flops are counted by instance prefix (for example ``u_lane.u_l0.``) in the
 flat netlists of runs ``slice-place-7`` (``L0_ENTRIES`` = 6) and
-``top-place-15`` (RTL of commit 8902016), where the four slices and the two
+``top-place-16`` (RTL of commit 9b0796d), where the four slices and the two
 parking SRAMs are macros. Cells are counted in a second synthesis that keeps
 every module (``SYNTH_HIERARCHICAL``) and so cannot optimize across them. It
-ends with 1,179 more cells at the slice (2.8%) and 2,357 more at the top
-(5.9%), where it also keeps 112 flops that the flat run merges. The unit rows
+ends with 1,179 more cells at the slice (2.8%) and 2,537 more at the top
+(6.0%), where it also keeps 448 flops that the flat run merges. The unit rows
 add up to its totals, and the flat totals are the figures of record. The slice
 boundary cells are the clamps (one AND2 for each of the 301 output bits of a
 slice) and the root clock gates.
@@ -546,22 +546,23 @@ entries hold 16 x (40 + 5 + 4 + 128) = 2,832 flops, the refill buffer
 6 x (38 + 128 + 1) + 15 age bits = 1,017. In the top the texel FIFOs hold
 4 lanes x 4 entries x 128 = 2,048 flops of data, the result buffers
 4 banks x (4 slots x 71 + 20 age and valid bits) = 1,216, the L2 miss FIFOs
-4 banks x 8 entries x 37 = 1,184 of data, the fill registers 4 x 256 = 1,024
-and the crossbar FIFOs 4 lanes x 4 entries x 45 = 720 of data. Pointers and
+4 banks x 8 entries x 37 = 1,184 of data, the sequencer's four hold registers
+4 x 400 = 1,600, the fill registers 4 x 256 = 1,024 and the crossbar FIFOs 4 lanes x 4 entries x 45 = 720 of data. Pointers and
 counters make up the rest of each group.
 
 The requirements estimate about 22,000 cells for a slice and 17,000 for the
 top, about 105,000 in all. The synthesized unit is
-4 x 42,220 + 39,844 = 208,724 cells with no function added. Most of the excess
+4 x 42,220 + 42,221 = 211,101 cells with no function added. Most of the excess
 is storage that the estimate left out. In each slice that is the refill buffer
 (2,052 flops with its pointers, four blocks for the 4-cycle credit loop) and
 the texel bits of the lane queue. In the top it is the texel FIFOs, the result
 buffers, the per-bank fill registers (moved from the slices) and the refill
 staging registers. The top's estimate is therefore corrected to 40,000 cells
 (*Vanadinite-TC architecture plan*, section Corrections after the first full
-pass). Even the whole L0 (13,117 cells with its module kept) is small against
-the excess of about 104,000 cells, so no setting of ``L0_ENTRIES`` closes the
-gap.
+pass), and the four hold registers of the sequencer (section Uneven stream of
+the verification document) take the top to 42,221. Even the whole L0
+(13,117 cells with its module kept) is small against the excess of about
+106,000 cells, so no setting of ``L0_ENTRIES`` closes the gap.
 
 With ``L0_ENTRIES`` at the planned 8 the slice synthesized to 47,921 cells
 (run ``slice-place-3``) against the ceiling of 44,000. Throughput does not

@@ -267,40 +267,55 @@ class PowerIntent:
             strategies = [strategy for strategy, options in self.isolation.items()
                           if options["-domain"] == name and not options.get("-no_isolation")
                           and options.get("-applies_to", "outputs") in ("outputs", "both")]
-            if len(strategies) != 1:
-                problems.append(f"{name} has {len(strategies)} output isolation strategies, not 1")
+            if not strategies:
+                problems.append(f"{name} has no output isolation strategy")
                 continue
-            options = self.isolation[strategies[0]]
-            missing = [option for option in ("-isolation_signal", "-isolation_sense", "-clamp_value")
-                       if option not in options]
-            if missing:
-                problems.append(f"{strategies[0]} lacks {' '.join(missing)}")
-                continue
-            if options["-clamp_value"] not in ("0", "1") or options["-isolation_sense"] not in ("low", "high"):
-                problems.append(f"{strategies[0]} clamps to {options['-clamp_value']} with sense "
-                                f"{options['-isolation_sense']}")
-                continue
-            if options.get("-location", "self") != "parent":
-                problems.append(f"{strategies[0]} is not placed in the parent, where the clamps are")
-            isolation_supply = options.get("-isolation_supply") or domain["supplies"].get("default_isolation")
-            if isolation_supply is None or self.switchable(isolation_supply):
-                problems.append(f"{strategies[0]} has no always-on isolation supply")
-            cells = self.interface_cells.get(strategies[0])
-            if not cells:
-                problems.append(f"{strategies[0]} names no interface cells")
-                continue
-            switched.append({
-                "domain": name,
-                "supply": power,
-                "instances": domain["elements"],
-                "strategy": strategies[0],
-                "signal": options["-isolation_signal"],
-                "active": 1 if options["-isolation_sense"] == "high" else 0,
-                "clamp": int(options["-clamp_value"]),
-                "cells": cells,
-            })
+            covered = {}
+            for strategy in strategies:
+                options = self.isolation[strategy]
+                elements = tcl_words(options.get("-elements", ""), line=0) or domain["elements"]
+                for element in elements:
+                    if element not in domain["elements"]:
+                        problems.append(f"{strategy} names {element}, which is not an element of {name}")
+                    covered.setdefault(element, []).append(strategy)
+                missing = [option for option in ("-isolation_signal", "-isolation_sense", "-clamp_value")
+                           if option not in options]
+                if missing:
+                    problems.append(f"{strategy} lacks {' '.join(missing)}")
+                    continue
+                if options["-clamp_value"] not in ("0", "1") or options["-isolation_sense"] not in ("low", "high"):
+                    problems.append(f"{strategy} clamps to {options['-clamp_value']} with sense "
+                                    f"{options['-isolation_sense']}")
+                    continue
+                if options.get("-location", "self") != "parent":
+                    problems.append(f"{strategy} is not placed in the parent, where the clamps are")
+                isolation_supply = options.get("-isolation_supply") or domain["supplies"].get("default_isolation")
+                if isolation_supply is None or self.switchable(isolation_supply):
+                    problems.append(f"{strategy} has no always-on isolation supply")
+                cells = self.interface_cells.get(strategy)
+                if not cells:
+                    problems.append(f"{strategy} names no interface cells")
+                    continue
+                # A hierarchical UPF name (g_boundary[0]/u_clamp/open) is the
+                # flattened netlist's g_boundary[0].u_clamp.open.
+                switched.append({
+                    "domain": name,
+                    "supply": power,
+                    "instances": elements,
+                    "strategy": strategy,
+                    "signal": options["-isolation_signal"].replace("/", "."),
+                    "active": 1 if options["-isolation_sense"] == "high" else 0,
+                    "clamp": int(options["-clamp_value"]),
+                    "cells": cells,
+                })
+            for element in domain["elements"]:
+                if len(covered.get(element, [])) != 1:
+                    problems.append(f"{element} of {name} is in {len(covered.get(element, []))} output "
+                                    "isolation strategies, not 1")
         if not switched:
             problems.append(f"no domain is switched on {REGULATOR_RAIL}")
+        elif len({(item["active"], item["clamp"]) for item in switched}) != 1:
+            problems.append("the isolation strategies differ in sense or clamp value")
         if problems:
             raise UpfError("; ".join(problems))
         return switched
@@ -558,12 +573,14 @@ def write_intent(path, plan, top, slice_module, clamps, state, memories, ports, 
              f"localparam int TOP_STATE_BITS = {len(state)};",
              f"localparam int ISOLATED_BITS = {max(len(clamps), 1)};"]
     domain = plan[0]
+    signals = ", ".join(f"{tb}.{reference(top, item['signal'])}" for item in reversed(plan))
     lines += [f"localparam logic ISOLATION_ACTIVE = 1'b{domain['active']};",
               f"localparam logic CLAMP_VALUE = 1'b{domain['clamp']};",
+              f"localparam int ISOLATION_SIGNALS = {len(plan)};",
               "reg rail_on = 1'b0;",
               "integer corruptions = 0;",
               "integer memory_index;",
-              f"wire isolation_signal = {tb}.{reference(top, domain['signal'])};",
+              f"wire [ISOLATION_SIGNALS-1:0] isolation_signals = {{{signals}}};",
               ""]
 
     # state of every domain instance is lost at both rail edges
@@ -761,7 +778,7 @@ def judge(result, state, clamps_count):
         item("FAIL", "isolation", f"{summary.get('isolation-errors')} of {off_samples} samples with VDD_TX off: "
                                   f"{result['isolation'][0] if result['isolation'] else ''}")
     else:
-        item("PASS", "isolation", f"isolation signal active and all {clamps_count} clamp outputs at the clamp "
+        item("PASS", "isolation", f"isolation signals active and all {clamps_count} clamp outputs at the clamp "
                                   f"value at all {off_samples} samples with VDD_TX off")
 
     refused = summary.get("refused-errors", 1)
@@ -897,7 +914,7 @@ def main():
                                     f"the UPF's clamp, first: {'; '.join(clamp_problems[:3])}"))
         else:
             results.append(("PASS", f"power_sequence/clamps: each of the {bits_loaded} loaded slice output bits "
-                                    f"reaches only {plan[0]['strategy']} cells enabled by {plan[0]['signal']}, "
+                                    f"reaches only the cells of its strategy ({', '.join(item['strategy'] + ' by ' + item['signal'] for item in plan)}), "
                                     f"{len(clamps)} clamps watched"))
 
         # top state

@@ -565,11 +565,11 @@ module vtc_power_sequence_tb;
       if (!rail_on) begin
         off_samples = off_samples + 1;
         read_isolated(isolated_now);
-        if (isolation_signal !== ISOLATION_ACTIVE || isolated_now !== {ISOLATED_BITS{CLAMP_VALUE}}) begin
+        if (isolation_signals !== {ISOLATION_SIGNALS{ISOLATION_ACTIVE}} || isolated_now !== {ISOLATED_BITS{CLAMP_VALUE}}) begin
           isolation_errors = isolation_errors + 1;
           if (isolation_errors <= 5) begin
-            $display("isolation-error %0.3f %0s signal %b clamped bits %0d of %0d", $realtime, step,
-                     isolation_signal, count_clamped(isolated_now), ISOLATED_BITS);
+            $display("isolation-error %0.3f %0s signals %b clamped bits %0d of %0d", $realtime, step,
+                     isolation_signals, count_clamped(isolated_now), ISOLATED_BITS);
           end
         end
         if (req_ready !== 1'b0) begin

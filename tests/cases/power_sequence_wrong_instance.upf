@@ -30,18 +30,49 @@ create_power_domain PD_TX -elements {u_slice0 u_slice1 u_slice2 u_slice4} \
 
 # isolation
 # The clamps are already in the RTL, one AND2 per slice output bit in
-# g_boundary[*].u_clamp and in PD_TOP. The strategy describes those cells, so
-# the implementation must map it to them and insert no second clamp.
-# clamp_open is ~clamp | scan_en, so scan_en must be 0 while VDD_TX may be off.
-set_isolation iso_tx_outputs -domain PD_TX \
+# g_boundary[*].u_clamp and in PD_TOP. The strategies describe those cells, so
+# the implementation must map them to those cells and insert no second clamp.
+# Each slice has its own clamp register, so each has its own strategy. Its
+# signal is the clamp module's enable port, ~clamp | scan_en, because
+# synthesis keeps that name for the net and drops the top's clamp_open bit.
+# scan_en must be 0 while VDD_TX may be off.
+set_isolation iso_tx_slice0 -domain PD_TX \
+  -elements {u_slice0} \
   -applies_to outputs \
   -location parent \
   -isolation_supply SS_VDD \
-  -isolation_signal clamp_open \
+  -isolation_signal {g_boundary[0]/u_clamp/open} \
   -isolation_sense low \
   -clamp_value 0
 
-use_interface_cell iso_tx_clamps -strategy iso_tx_outputs -domain PD_TX \
+set_isolation iso_tx_slice1 -domain PD_TX \
+  -elements {u_slice1} \
+  -applies_to outputs \
+  -location parent \
+  -isolation_supply SS_VDD \
+  -isolation_signal {g_boundary[1]/u_clamp/open} \
+  -isolation_sense low \
+  -clamp_value 0
+
+set_isolation iso_tx_slice2 -domain PD_TX \
+  -elements {u_slice2} \
+  -applies_to outputs \
+  -location parent \
+  -isolation_supply SS_VDD \
+  -isolation_signal {g_boundary[2]/u_clamp/open} \
+  -isolation_sense low \
+  -clamp_value 0
+
+set_isolation iso_tx_slice3 -domain PD_TX \
+  -elements {u_slice4} \
+  -applies_to outputs \
+  -location parent \
+  -isolation_supply SS_VDD \
+  -isolation_signal {g_boundary[3]/u_clamp/open} \
+  -isolation_sense low \
+  -clamp_value 0
+
+use_interface_cell iso_tx_clamps -strategy {iso_tx_slice0 iso_tx_slice1 iso_tx_slice2 iso_tx_slice3} -domain PD_TX \
   -lib_cells {AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL \
               AND2x4_ASAP7_75t_R AND2x4_ASAP7_75t_L AND2x4_ASAP7_75t_SL \
               AND2x6_ASAP7_75t_R AND2x6_ASAP7_75t_L AND2x6_ASAP7_75t_SL}
