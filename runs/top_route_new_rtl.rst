@@ -40,7 +40,9 @@ stage cannot end earlier than the last of them.
 Not done
 --------
 
-At the time of this record the route was still in its 60th iteration. The
+The route was still in its 60th iteration, with its one short, more than an
+hour into that iteration when this record was written, so it has no database
+or extracted figure here. The
 ECO stage, GDS, sign-off run, flat timing, idle power and the power sequence
 on the final netlist of the current top have not run. Two checks ran on
 earlier databases of the current RTL, as estimates:
