@@ -59,7 +59,10 @@
     "inc": [],
     "data": [
       "tests/cases/decode_vectors.hex",
-      "tests/cases/footprint_vectors.hex"
+      "tests/cases/footprint_vectors.hex",
+      "tests/cases/uneven_stream.hex",
+      "tests/cases/uneven_stream_parked.hex",
+      "tests/cases/uneven_stream_lowest.hex"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",

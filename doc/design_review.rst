@@ -177,11 +177,10 @@ name, and a run that has not been made yet is marked "not yet run".
      - medium
      - Each lane has 4 refill credits and 4 buffer entries, from the 4-cycle
        loop. The uneven stream (lane 0 at x = y = 3 mod 4, the others one
-       block each) is in the throughput runs, as a random stream and as a
-       fixed one of 64 quads sent 12 times. With four hold registers after
-       the decoder the fixed stream measures 0.994 blocks a cycle and the
-       random one 0.972 to 0.990 over seeds 1 to 7, so the case is still
-       open.
+       block each) is in the throughput runs, as a random stream and as
+       three fixed ones of 64 quads sent 12 times. With four hold registers
+       after the decoder the lowest rate over a sample of 1,003 such streams
+       is 0.937 blocks a cycle (median 0.982), so the case is still open.
      - ``uneven``
    * - P1
      - A miss blocked in stage C (no free waiter slot, no free entry, or all
@@ -207,9 +206,11 @@ name, and a run that has not been made yet is marked "not yet run".
        quad first. A lane stops issuing 8 quads ahead of the texel join. The
        result buffers hold a result that is not owed yet. Four hold
        registers after the decoder keep the blocks of lanes waiting on the
-       join. The fixed uneven stream parked 947 of 5,376 blocks at 0.892
-       blocks a cycle with one hold register, and parks 2 at 0.994 with four
-       (RTL of commit 9b0796d), still short of one block a cycle. The peak
+       join. The first fixed uneven stream parked 947 of 5,376 blocks at
+       0.892 blocks a cycle with one hold register, and parks 2 at 0.994 with
+       four (RTL of commit 9b0796d). Parking no longer costs cycles on these
+       streams (20 parked blocks at no cost on the second fixed stream), but
+       the lowest rate over 1,003 of them is 0.937 blocks a cycle. The peak
        workload parks nothing.
      - ``uneven``, ``workload``
    * - C1

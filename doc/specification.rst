@@ -517,9 +517,12 @@ review, case T1). Four measures keep f low: the crossbar sends the oldest quad
 first, a lane stops issuing 8 quads ahead of the texel join, the result
 buffers hold results not yet owed, and four hold registers after the decoder
 keep the blocks of the lanes that run ahead, whose refill buffers wait on the
-join, until their credits return. The measured rates are in *Verification*,
-section Results. The uneven stream is still slightly short of one block a
-cycle, and its goal is not among the locked limits.
+join, until their credits return. The uneven stream still falls short of one
+block a cycle. The banks return a lane's blocks out of order, and the bus
+waits while the owed one comes through the decoder after the later ones. Over
+a sample of 1,003 such streams the lowest rate is 0.937 blocks a cycle and the
+median 0.982 (*Verification*, section Results). The goal is not among the
+locked limits.
 
 Sizes and margins
 -----------------

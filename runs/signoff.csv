@@ -8,6 +8,8 @@ vtc_slice,bench_refill_start_ns,1077.1
 vtc_slice,bench_uneven_blocks_per_cycle,0.9813
 vtc_slice,bench_uneven_end_ns,2897.1
 vtc_slice,bench_uneven_fixed_blocks_per_cycle,0.9941
+vtc_slice,bench_uneven_lowest_blocks_per_cycle,0.938
+vtc_slice,bench_uneven_parked_blocks_per_cycle,0.939
 vtc_slice,bench_uneven_start_ns,1077.1
 vtc_slice,cell_area_um2,7058.16
 vtc_slice,core_area_um2,17202.7
@@ -30,6 +32,8 @@ vtc_top,bench_refill_start_ns,1077.1
 vtc_top,bench_uneven_blocks_per_cycle,0.9813
 vtc_top,bench_uneven_end_ns,2897.1
 vtc_top,bench_uneven_fixed_blocks_per_cycle,0.9941
+vtc_top,bench_uneven_lowest_blocks_per_cycle,0.938
+vtc_top,bench_uneven_parked_blocks_per_cycle,0.939
 vtc_top,bench_uneven_start_ns,1077.1
 vtc_top,cell_area_um2,7581.43
 vtc_top,core_area_um2,113812

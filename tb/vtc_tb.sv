@@ -919,14 +919,38 @@ module vtc_tb;
   endtask
 
   // Lane 0 needs four blocks for each footprint, the other lanes one, first in a random
-  // stream and then in a fixed one.
+  // stream and then in three fixed ones. The last two must reach 0.937, the lowest rate
+  // measured over 1,003 such streams, of which the last is the lowest.
+  // With +uneven_stream=FILE the run measures only that stream, without a floor.
+  localparam real UNEVEN_FLOOR = 0.937;
+
   task automatic test_uneven();
-    start_unit(9'h0A5, 32);
-    warm_regions();
-    wait_drained(3000);
-    clear_counters();
-    measure_refills(380, 7, "uneven");
-    measure_fixed_stream();
+    string path;
+    string paths [$];
+    string figures [$];
+    real floors [$];
+
+    watchdog_cycles = 40000;
+    if ($value$plusargs("uneven_stream=%s", path)) begin
+      paths = '{path};
+      figures = '{"uneven_sample"};
+      floors = '{0.0};
+    end else begin
+      start_unit(9'h0A5, 32);
+      warm_regions();
+      wait_drained(3000);
+      clear_counters();
+      measure_refills(380, 7, "uneven");
+      paths = '{"tests/cases/uneven_stream.hex", "tests/cases/uneven_stream_parked.hex",
+                "tests/cases/uneven_stream_lowest.hex"};
+      figures = '{"uneven_fixed", "uneven_parked", "uneven_lowest"};
+      floors = '{0.99, UNEVEN_FLOOR, UNEVEN_FLOOR};
+    end
+
+    // one call, so that the simulator builds the long task once
+    foreach (paths[index]) begin
+      measure_fixed_stream(paths[index], figures[index], floors[index]);
+    end
   endtask
 
   // fixed stream, x and y of lanes 0 to 3 in each of 64 quads
@@ -942,7 +966,7 @@ module vtc_tb;
 
   // The stream warms the L1 in one pass and is then sent 12 times back to back. Its rate
   // runs from the texel transfer of the last quad of the first pass to that of the twelfth.
-  task automatic measure_fixed_stream();
+  task automatic measure_fixed_stream(string path, string figure, real floor);
     logic [31:0] values [8];
     logic [159:0] address;
     longint unsigned cycles;
@@ -951,10 +975,10 @@ module vtc_tb;
     foreach (fixed_points[index]) begin
       fixed_points[index] = 'x;
     end
-    $readmemh("tests/cases/uneven_stream.hex", fixed_points);
+    $readmemh(path, fixed_points);
     foreach (fixed_points[index]) begin
       if ($isunknown(fixed_points[index])) begin
-        fail($sformatf("fixed stream entry %0d missing", index));
+        fail($sformatf("%s: entry %0d missing", path, index));
         return;
       end
     end
@@ -988,24 +1012,24 @@ module vtc_tb;
 
     read_counters(values);
     if (transfer_cycles.size() != 12 * 64) begin
-      fail($sformatf("fixed stream: %0d texel transfers, expected %0d", transfer_cycles.size(), 12 * 64));
+      fail($sformatf("%s: %0d texel transfers, expected %0d", path, transfer_cycles.size(), 12 * 64));
       return;
     end
     cycles = transfer_cycles[12 * 64 - 1] - transfer_cycles[64 - 1];
     rate = real'(11 * 64 * 7) / real'(cycles);
-    $display("FIGURE uneven_fixed_blocks_per_cycle %0.4f", rate);
+    $display("FIGURE %s_blocks_per_cycle %0.4f", figure, rate);
 
     if (values[4] != 0) begin
-      fail($sformatf("fixed stream: L1_MISSES %0d after the warm pass", values[4]));
+      fail($sformatf("%s: L1_MISSES %0d after the warm pass", path, values[4]));
     end
     if (values[1] != 0) begin
-      fail($sformatf("fixed stream: L0_HITS %0d, every footprint needs new blocks", values[1]));
+      fail($sformatf("%s: L0_HITS %0d, every footprint needs new blocks", path, values[1]));
     end
     if (values[5] != 32'(12 * 64 * 7)) begin
-      fail($sformatf("fixed stream: REFILLS %0d, expected %0d", values[5], 12 * 64 * 7));
+      fail($sformatf("%s: REFILLS %0d, expected %0d", path, values[5], 12 * 64 * 7));
     end
-    if (rate < 0.99) begin
-      fail($sformatf("fixed stream: %0.4f blocks per cycle over %0d cycles, below 0.99", rate, cycles));
+    if (rate < floor) begin
+      fail($sformatf("%s: %0.4f blocks per cycle over %0d cycles, below %0.4f", path, rate, cycles, floor));
     end
   endtask
 

@@ -32,7 +32,7 @@ RTL the top is built through global route (`top-grt-22`: -28.2 ps at SS on 138 e
 |---|---|---|---|
 | L0-hit throughput | >= 3.99 footprints/cycle | 4.0 | bench `hits` |
 | refill throughput, peak workload | >= 0.99 blocks/cycle | 0.998, parked fraction 0 | bench `workload` in `top-signoff-1` |
-| refill throughput, uneven stream | 1 block/cycle | 0.994 on the fixed stream, 0.981 on the random one; 0.972 to 0.990 over random seeds 1 to 7, not a bound for every such stream (open) | bench `uneven` in `top-function-s16` (RTL 9b0796d); verification document, section Uneven stream |
+| refill throughput, uneven stream | 1 block/cycle | 0.937, the lowest rate over 1,003 streams of this kind (the bench's three fixed streams and 1,000 drawn ones; median 0.982), a measurement and not a bound (open) | `scripts/uneven_sample.py` on RTL 9b0796d (record `runs/uneven_sample.rst`); bench `uneven` checks 0.937 |
 | all-hit latency | <= 5 cycles | 4 | bench `hits` |
 | coverage, lines and branches | >= 90% | top 100% / 99.75%, slice 100% / 100% | `signoff --only coverage` |
 | slice cells (planned 22,000) | ceiling 44,000 | 42,220 at synthesis, `L0_ENTRIES` = 6 | `slice-place-7` |
@@ -121,8 +121,8 @@ through its ECO stage, GDS and sign-off. Its detailed route (`top-route-6`) is r
 buffers, and after the tree it stopped at the resizer's buffer limit (RSZ-0060) in
 `top-cts-16`. The top's mutant score is 25 of 30 against 26 (`top-function-s16`); none of
 the five survivors shows at the ports (verification document, section Mutants). Also open:
-the uneven-stream throughput (0.994 on the bench's fixed stream, 0.972 to 0.990 on random
-ones), flat timing, and idle power and the power sequence on the top's final netlist.
+the uneven-stream throughput (0.937, the lowest of 1,003 streams, `runs/uneven_sample.rst`),
+flat timing, and idle power and the power sequence on the top's final netlist.
 Earlier records are in `runs/slice_second_pass.rst`, `runs/slice_third_pass.rst`,
 `runs/top_grid.rst`, `runs/top_repair.rst`, `runs/top_branch_clocks.rst`,
 `runs/first_full_pass.rst`, `runs/views_and_top_tree.rst` and
