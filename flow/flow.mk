@@ -34,6 +34,10 @@ ECO_REPAIR ?= 1
 # incremental rounds and a full route after them (slice-eco-6), while a full
 # route from the start ran clean (slice-eco-5).
 ECO_REROUTE_ALL ?= 1
+# The top's full route in the ECO ran for more than 3 h 30 min without
+# finishing (top-eco-1), where its first detailed route took 2 h 30 min, so
+# the top's ECO keeps the unchanged wires.
+TOP_ECO_REROUTE_ALL ?= 0
 # Each incremental route of the ECO stops after this many iterations.
 ECO_ROUTE_ITERATIONS ?= 12
 
@@ -357,7 +361,9 @@ TOP_CTS_STAMP = $(call stamp,$(TOP_WORK)/stamps/cts,,\
 TOP_ROUTE_STAMP = $(call stamp,$(TOP_WORK)/stamps/route,,\
   flow/scripts/grt_report.tcl flow/scripts/top_grt_repair.tcl flow/scripts/top_grt_report.tcl \
   flow/scripts/stage_slack.tcl $(TOP_CONFIG):'$(ROUTE_SETTINGS)')
-TOP_ECO_STAMP = $(call stamp,$(TOP_WORK)/stamps/eco,$(ECO_REPAIR) $(ECO_REROUTE_ALL) $(ECO_ROUTE_ITERATIONS),flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/stage_slack.tcl \
+TOP_DRT_STAMP = $(call stamp,$(TOP_WORK)/stamps/drt,,$(TOP_CONFIG):'DETAILED_ROUTE_.*')
+TOP_MARKERS_STAMP = $(call stamp,$(TOP_WORK)/stamps/markers,$(ECO_ROUTE_ITERATIONS),flow/scripts/route_markers.tcl)
+TOP_ECO_STAMP = $(call stamp,$(TOP_WORK)/stamps/eco,$(ECO_REPAIR) $(TOP_ECO_REROUTE_ALL) $(ECO_ROUTE_ITERATIONS),flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/stage_slack.tcl \
   flow/scripts/rcx.tcl flow/scripts/clock_balance.tcl)
 TOP_FINAL_STAMP = $(call stamp,$(TOP_WORK)/stamps/final,,\
   flow/scripts/final_rc.tcl $(TOP_CONFIG):'$(FINAL_SETTINGS)')
@@ -379,18 +385,26 @@ $(TOP_WORK)/grt.done: $(TOP_WORK)/cts.done $(TOP_ROUTE_STAMP)
 	cp $(TOP_REPORTS)/5_1_grt_slack.txt $(TOP_WORK)/grt_slack.txt
 	touch $@
 
-$(TOP_WORK)/route.done: $(TOP_WORK)/grt.done
+$(TOP_WORK)/route.done: $(TOP_WORK)/grt.done $(TOP_DRT_STAMP)
 	awk -v setup=$(TOP_ROUTE_SETUP_FLOOR) -v hold=$(TOP_ROUTE_HOLD_FLOOR) \
 	  '$$4 < setup || $$13 < hold { print "route gate: " $$0; missed = 1 } END { exit missed }' \
 	  $(TOP_WORK)/grt_slack.txt
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_drt.odb
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_before_eco.odb
 	touch $@
 
-$(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_ECO_STAMP)
+# The markers that the detailed route left when it stopped are cleared on the
+# router's database (5_route_drt.odb), which the ECO stage then reads.
+$(TOP_WORK)/markers.done: $(TOP_WORK)/route.done $(TOP_MARKERS_STAMP)
+	$(TOP_ORFS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_markers.tcl > $(TOP_WORK)/route_markers.log 2>&1
+	grep -h "^route markers:" $(TOP_WORK)/route_markers.log
+	touch $@
+
+$(TOP_WORK)/eco.done: $(TOP_WORK)/markers.done $(TOP_ECO_STAMP)
 	test -f $(TOP_RESULTS)/5_route_before_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_before_eco.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl > $(TOP_WORK)/eco_extract.log 2>&1
-	$(TOP_ORFS) ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl > $(TOP_WORK)/eco.log 2>&1
+	$(TOP_ORFS) ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl > $(TOP_WORK)/eco.log 2>&1
 	grep -h "^slow:\|^fast:\|^eco:" $(TOP_WORK)/eco.log
 	touch $@
 

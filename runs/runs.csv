@@ -158,3 +158,4 @@ top-grt-21,vtc_top,top-cts-16 (commit 2e1d3a3),failed: GRT-0229 edge usage 65535
 top-grt-22,vtc_top,top-cts-16 (commit ab2c538; full resistance-aware route after the incremental route stopped on GRT-0229),global route and repair on its wires,-28.2 (138 endpoints; +156.4 at FF),-1275.7,-13.1 / -6.8 (1 and 4 endpoints),0,not routed,,,uneven_hold_registers.rst
 top-route-6,vtc_top,top-grt-22 (commit ab2c538 flow; 12 threads),detailed route: 35232 markers after the first pass; 1 M2 short from iteration 22 to iteration 60 (stubborn-tile iterations of 49 min and more); still running at the end of the session,,,,,1 (router; unfinished),,,top_route_new_rtl.rst
 uneven-sample-1,vtc_top,RTL of commit 9b0796d; bench with three fixed uneven streams,scripts/uneven_sample.py: 1003 streams (3 fixed and seeds 1 to 1000); lowest 0.93795 (seed 840); second fixed stream 0.939 (20 parked); median 0.982,,,,,,,,uneven_sample.rst
+slice-signoff-11,vtc_slice,slice-eco-10 with the bench of commit 77b9372 (three fixed uneven streams),full sign-off: SIGNOFF PASS (29 passed),,,,,,,,uneven_sample.rst

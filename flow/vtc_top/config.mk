@@ -123,6 +123,13 @@ export GLOBAL_ROUTE_CAP_MARGIN = 15
 # a path. The global route's hold repair gives their registers this much more
 # margin.
 export GLOBAL_ROUTE_PORT_HOLD_MARGIN = 20
+# The detailed route of top-grt-22 (top-route-6, 12 threads) was down to one M2
+# short between two hold buffers' nets in the north-east corner at iteration 21
+# (2 h 17 min). The router's stubborn-tile passes then ran for more than three
+# hours without clearing it, each longer than the last. The route stops after
+# this iteration, and the ECO stage moves the cells under the markers that are
+# left and routes their nets again.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # final
 # The slice comes in as its own GDS; the fakeram macros have no layout.

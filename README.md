@@ -19,7 +19,7 @@ along the north edge and texel pins along the south edge.
 
 Not signed off as a whole. The slice is signed off: `signoff run signoff/vtc_slice.toml`
 gives SIGNOFF PASS on the database of `slice-eco-10`, rebuilt from committed files on the
-current RTL (run `slice-signoff-10`, commit 1adf5c3), with the same figures as the earlier
+current RTL (run `slice-signoff-11`, commit 77b9372, with the bench's three fixed uneven streams), with the same figures as the earlier
 passes `slice-signoff-6` to `slice-signoff-8`. The top is not. Its RTL changed at commit
 9b0796d (four hold registers in the sequencer, acceptance only while `POWER` is 1), so its
 routed sign-off figures below are still those of `top-signoff-1` on older RTL. On the current
@@ -39,7 +39,7 @@ RTL the top is built through global route (`top-grt-22`: -28.2 ps at SS on 138 e
 | top cells (estimate corrected to 40,000) | ceiling 80,000 | 42,221 at synthesis with 4 slices and 2 SRAMs (RTL 9b0796d) | `top-place-16`, `make unit-counts` |
 | slice utilization and outline | 54%, 1.5:1 | 54.8%, 109.24 x 162.81 um (fixed at RTL freeze) | `slice-place-7` |
 | top outline | 2.5:1 | 541.3 x 216.3 um | `top-place-7` |
-| timing in every mode at SS and FF with OCV | slack >= 0 | slice +2.0 ps setup at SS, +3.9 ps hold at FF (signed off); top -321.1 ps setup at SS (func, slices_off), +219.3 ps in scan_shift, hold -29.4 / -89.9 ps at SS / FF (open, older RTL, without the ECO); current RTL, -28.2 ps at SS and hold -13.1 / -6.8 ps on the global route (flow SDC) | `slice-signoff-10`; `top-signoff-1` on `top-final-2`; `top-grt-22` |
+| timing in every mode at SS and FF with OCV | slack >= 0 | slice +2.0 ps setup at SS, +3.9 ps hold at FF (signed off); top -321.1 ps setup at SS (func, slices_off), +219.3 ps in scan_shift, hold -29.4 / -89.9 ps at SS / FF (open, older RTL, without the ECO); current RTL, -28.2 ps at SS and hold -13.1 / -6.8 ps on the global route (flow SDC) | `slice-signoff-11`; `top-signoff-1` on `top-final-2`; `top-grt-22` |
 | flat timing across the hierarchy | slack >= 0 | setup -557.6 ps at SS (top to slice, the refill bus), -91.6 ps inside a slice; hold -47.4 ps at SS, -89.9 ps at FF (open); insertion delay 583.5 ps mean at SS over all register clock pins, top and slice registers within 4.1 ps at the means | `make check-flat-timing` on `slice-signoff-1`, `top-signoff-1` |
 | SLVT share | <= 28% at each level | slice 11.0%, top 7.7% (both final) | `scripts/slvt_share.py` on `slice-eco-7` and `slice-eco-8`; `make check-slvt` on `top-final-2` |
 | static IR drop at the workload's power (1.25x peak) | 0.3% slice, 2.1% top (0.375%, 2.625%) | slice 0.285% on VDD_TX and on VSS, at the tag SRAM `u_bank.g_tag[3]`; top VDD 2.63% on the previous grid (open); new top grid estimated at 1.95% (VDD), 1.77% (VDD_TX), 1.79% (VSS) at placement, not yet judged by sign-off | `slice-signoff-6`; `top-signoff-1`; estimate of `top-grid-2` |
@@ -63,7 +63,7 @@ package) for the protocol models.
 | `make test` | the CI checks: lock, testbench, coverage and mutants at both levels, the slice flow through global placement with its checks and early sign-off, the top's synthesis on views of that slice with its early sign-off, the floorplan rules, the four-state reset simulation, the short bad cases of the own checks |
 | `make model` | the two Murphi protocol models (outside CI, about five minutes) |
 | `make slice-place`, `make top-place` | the flow through placement; each stage redoes when the content of its inputs changes |
-| `make slice-final`, `make top-final` | clock tree, global and detailed route, the ECO stage and GDS (`ECO_REPAIR=0` reports the violations left after routing without repairing them; `ECO_REROUTE_ALL=0` keeps the unchanged wires, which is open) |
+| `make slice-final`, `make top-final` | clock tree, global and detailed route, the ECO stage and GDS (`ECO_REPAIR=0` reports the violations left after routing without repairing them). The slice's ECO routes every signal wire again; the top's keeps the unchanged wires (`TOP_ECO_REROUTE_ALL=0`), and its detailed route stops at iteration 30, after which a stage of its own moves the cells under any marker left and routes their nets again |
 | `make unit-counts` | both levels synthesized again with every module kept, and the specification's table of flops and cells per unit (`doc/unit_counts.inc`) |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC and UPF of both levels in `build/handoff/` |
 | `make signoff` | every level from a clean checkout to GDS, then the full `signoff run` of the slice and the top and every own check with its bad cases |
@@ -93,7 +93,7 @@ The state below is that of commit 975c8e3 and the runs named in it.
 
 Closed: the specification and review table, the protocol models, the RTL at full size, the
 testbench with its goals and coverage, constraints, UPF, and the project's own checks with
-their bad cases. The slice signs off (`slice-signoff-10`, 29 checks passing, among them slack,
+their bad cases. The slice signs off (`slice-signoff-11`, 29 checks passing, among them slack,
 clocks with port skew 25.5 ps and clock slew 40.6 ps at TT, IR 0.285% on both rails, routing,
 DRC, LVS, gate-level simulation and equivalence). Its ECO stage extracts in a session of its
 own and routes every signal wire again (record `runs/slice_eco.rst`); the incremental mode,
