@@ -159,3 +159,4 @@ top-grt-22,vtc_top,top-cts-16 (commit ab2c538; full resistance-aware route after
 top-route-6,vtc_top,top-grt-22 (commit ab2c538 flow; 12 threads),detailed route: 35232 markers after the first pass; 1 M2 short from iteration 22 to iteration 60 (stubborn-tile iterations of 49 min and more); still running at the end of the session,,,,,1 (router; unfinished),,,top_route_new_rtl.rst
 uneven-sample-1,vtc_top,RTL of commit 9b0796d; bench with three fixed uneven streams,scripts/uneven_sample.py: 1003 streams (3 fixed and seeds 1 to 1000); lowest 0.93795 (seed 840); second fixed stream 0.939 (20 parked); median 0.982,,,,,,,,uneven_sample.rst
 slice-signoff-11,vtc_slice,slice-eco-10 with the bench of commit 77b9372 (three fixed uneven streams),full sign-off: SIGNOFF PASS (29 passed),,,,,,,,uneven_sample.rst
+top-route-7,vtc_top,top-grt-22 (commit 74bb88e flow; 12 threads; DETAILED_ROUTE_END_ITERATION 30),detailed route in 2 h 22 min: same iterations as top-route-6; 1 M2 short left (net30414 / net39251 at hold30415); marker stage moved hold30415 4.6 um and was routing its 3 nets at the end of the session,,,,,1 (router),,,top_route_new_rtl.rst

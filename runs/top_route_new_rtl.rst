@@ -34,17 +34,52 @@ iteration  markers   time
 
 The iterations that widen the search around a stubborn marker run on four
 threads only and take most of an hour each on the top, where the slice's took
-4 min (``slice-route-7``). The router runs its default 64 iterations, so the
-stage cannot end earlier than the last of them.
+4 min (``slice-route-7``). With the router's default of 64 iterations the
+stage could not end earlier than the last of them.
+
+The short sits between the input net of ``hold30415`` (``net30414``) and a
+wire of ``net39251`` that passes over that buffer, at (536.43, 208.48) um,
+8 um from the north-east corner, among the hold buffers of the port inputs.
+
+Stopping the route
+------------------
+
+The route now stops after its 30th iteration (``DETAILED_ROUTE_END_ITERATION``
+in the top's configuration), and a stage of its own (``route_markers.tcl``)
+moves each cell under a marker that is left. A placement blockage over the
+cell's old place keeps legalisation from putting it back, every other cell is
+locked, and the nets of the moved cells and of the markers lose their wires
+and are routed again with all other wires kept. A pin that loses its access
+point (DRT-1231) frees the nets of its neighbours within 2 um, as in the ECO
+stage, and the stage fails if markers are left after four rounds.
+
+``top-route-7`` (the same global route, 12 threads) repeated
+``top-route-6`` iteration for iteration and ended after 2 h 22 min with the
+same short:
+
+::
+
+    35232 5158 3940 618 321 147 112 103 101 71 64 64 19 16 16 16 3 3 2 2 2 1 ... 1
+    Total wire length = 928167 um.
+    Total number of vias = 890138.
+
+The picture ``top_route7.png`` shows its signal wires, M6 horizontal and M7
+vertical over the inner slices and the centre column.
+
+On the slice's routed database with a made-up marker over one buffer, the
+stage moved the buffer four rows up and met DRT-1231 on a flop's scan-enable
+pin in its first round, as the ECO stage had (``slice-eco-6``). That trial was
+stopped in its second round to give its memory back to the top's route.
 
 Not done
 --------
 
-The route was still in its 60th iteration, with its one short, more than an
-hour into that iteration when this record was written, so it has no database
-or extracted figure here. The
-ECO stage, GDS, sign-off run, flat timing, idle power and the power sequence
-on the final netlist of the current top have not run. Two checks ran on
+On the top, the marker stage moved ``hold30415`` 4.6 um west and one row up
+(531.684, 208.71 um), legalisation displacing nothing else, and three nets lost
+their wires. Its detailed route of them was still running, 45 minutes in, when
+this record was written, so it has no result here. The ECO stage, GDS, sign-off
+run, flat timing, idle power and the power sequence on the final netlist of
+the current top have not run. Two checks ran on
 earlier databases of the current RTL, as estimates:
 
 ==================================  ==========================================

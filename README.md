@@ -8,9 +8,9 @@ compressed BC1/BC4 L1. The slices sit on the switchable rail `VDD_TX`. The alway
 top (`vtc_top`) holds the crossbar, the shared block decoder, the refill sequencer
 with its parking SRAMs, the L2 port, the AHB-Lite registers and the power controller.
 
-![Routed top](runs/top_route4.png)
+![Routed top](runs/top_route7.png)
 
-The routed top before its ECO stage (run `top-route-4`, signal wires only): four slices in a
+The routed top on the current RTL before its ECO stage (run `top-route-7`, signal wires only): four slices in a
 row with S2 and S3 mirrored, the wires over the inner slices and the centre column on M6
 (horizontal) and M7 (vertical), the two parking SRAMs in the centre column, request pins
 along the north edge and texel pins along the south edge.
@@ -25,7 +25,8 @@ passes `slice-signoff-6` to `slice-signoff-8`. The top is not. Its RTL changed a
 routed sign-off figures below are still those of `top-signoff-1` on older RTL. On the current
 RTL the top is built through global route (`top-grt-22`: -28.2 ps at SS on 138 endpoints,
 +156.4 ps at FF, hold -13.1 / -6.8 ps at SS / FF, flow SDC) and through detailed route
-(`top-route-6`); its ECO stage, GDS and sign-off run have not run (record
+(`top-route-7`, 2 h 22 min, one M2 short left at iteration 30); the stage that clears
+that short, the ECO stage, GDS and sign-off run have not finished (record
 `runs/top_route_new_rtl.rst`). The figures name the run that gave them (records in `runs/`).
 
 | target | limit | measured | source |
@@ -89,7 +90,7 @@ package) for the protocol models.
 ## Status
 
 Every miss and every check that has not run stands in `signoff/pending` with its figure.
-The state below is that of commit 975c8e3 and the runs named in it.
+The state below is that of commit 74bb88e and the runs named in it.
 
 Closed: the specification and review table, the protocol models, the RTL at full size, the
 testbench with its goals and coverage, constraints, UPF, and the project's own checks with
@@ -114,7 +115,7 @@ after global route (`top-grt-22`).
 
 Open at the top: the routed figures of `top-signoff-1` on older RTL (setup, hold, port skew,
 clock slew, slew and capacitance, IR on the old grid) stand until the current top has run
-through its ECO stage, GDS and sign-off. Its detailed route (`top-route-6`) is recorded in
+through its ECO stage, GDS and sign-off. Its detailed route (`top-route-7`) is recorded in
 `runs/top_route_new_rtl.rst`. The clock tree, grid and global route are described in
 `runs/top_clock_trunks.rst`, `runs/top_branch_registers.rst`, `runs/top_l2_return.rst`,
 `runs/top_global_route.rst` and `runs/top_rebuild.rst`. Hold repair adds about 16,000
