@@ -101,8 +101,8 @@ name, and a run that has not been made yet is marked "not yet run".
      - medium
      - ``scan_en`` opens every clamp.
      - scan shift simulation (``make check-scan``) through all 40 chains from
-       the top's ports, the slice chains through their clamps (``top-final-2``
-       with the slice of ``slice-route-2``)
+       the top's ports, the slice chains through their clamps (``top-final-3``
+       with the slice of ``slice-eco-10``)
    * - R9
      - A 40 um centre column could not hold the crossbar, decoder and sequencer
        beside the 33.25 um macro stack, and the 1,042 macro pins and over 700

@@ -37,19 +37,19 @@ the target that builds each view and the run whose output is described here.
      - ``vtc_top``
    * - GDS
      - ``slice-final``, ``top-final``
-     - routed slice after the ECO stage (``slice-eco-7``, signed off in
-       ``slice-signoff-6``)
-     - routed top with the four slices in place (``top-final-2``)
+     - routed slice after the ECO stage (``slice-eco-10``, signed off in
+       ``slice-signoff-11``)
+     - routed top with the four slices in place (``top-final-3``)
    * - LEF
      - ``slice-abstract``, ``handoff``
-     - abstract for the top's flow (``slice-eco-7``)
-     - abstract for the chip (``top-final-2``)
+     - abstract for the top's flow (``slice-eco-10``)
+     - abstract for the chip (``top-final-3``)
    * - Liberty
      - ``slice-abstract``, ``handoff``
      - timing model at the slow, typical and fast corners, used by the top,
        with the registers' mean clock insertion delay in a file beside each
-       (``slice-eco-7``)
-     - timing model for the chip (``top-final-2``)
+       (``slice-eco-10``)
+     - timing model for the chip (``top-final-3``)
    * - Netlist
      - ``slice-abstract``, ``handoff``
      - final netlist with scan
@@ -69,8 +69,8 @@ the target that builds each view and the run whose output is described here.
    * - IR results
      - ``signoff``, then ``handoff``
      - ``VDD_TX`` and ``VSS`` from the slice's M5 pins, with a drop map of
-       each (``slice-signoff-6``)
-     - ``VDD``, ``VDD_TX`` and ``VSS`` from the bump sites (``top-signoff-1``)
+       each (``slice-signoff-11``)
+     - ``VDD``, ``VDD_TX`` and ``VSS`` from the bump sites (``top-signoff-2``)
 
 The platform's extraction rules hold one nominal corner, so ``make handoff``
 writes one SPEF a level and no SPEF at the slow and fast extraction corners.
@@ -329,10 +329,11 @@ within a slice and 2.1% from the bumps in the top, at the power of the peak
 workload.
 
 The grid of run ``top-grid-2`` joins the four slices' ``VDD_TX`` into one net
-and ``VSS`` into one grid for both rails, and sign-off's grid check passes on
-the placed top. The routed top of ``top-final-2`` still has the earlier grid,
-with an island of ``VDD_TX`` and ``VSS`` over each slice, and its drop on the
-new grid has not been judged by sign-off.
+and ``VSS`` into one grid for both rails. Sign-off's grid and macro checks pass
+on the routed top of ``top-final-3`` (run ``top-signoff-2``), where the static
+drop is 1.23% on ``VDD``, 2.64% on ``VDD_TX`` and 2.45% on ``VSS``, the last two
+over the 2.1% budget and highest over ``u_slice2`` and ``u_slice3``. These
+are estimates, because the SRAMs' power is only what their views state.
 
 Clamps and isolation
 --------------------

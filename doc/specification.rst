@@ -970,8 +970,12 @@ The estimates come from OpenROAD's drop analysis on the placed top at the
 typical corner with default activity, scaled to the workload's currents. On
 the routed top of ``top-final-2`` the same analysis read ``VDD`` at 4.74%
 where sign-off read 2.63%, so it overstates ``VDD`` by about 1.8 times.
-Sign-off's grid check passes on all three nets of the placed top
-(``top-grid-2``), and its drop check needs the routed top.
+Sign-off's grid check passes on all three nets of the routed top of
+``top-final-3``, and its drop check reads 1.23% on ``VDD``, 2.64% on
+``VDD_TX`` and 2.45% on ``VSS`` there (run ``top-signoff-2``, estimates from
+the SRAMs' typical views). The two rails
+of the slices miss the 2.1% budget, so for them the placement estimate was
+low.
 
 Budgets
 -------

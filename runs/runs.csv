@@ -160,3 +160,6 @@ top-route-6,vtc_top,top-grt-22 (commit ab2c538 flow; 12 threads),detailed route:
 uneven-sample-1,vtc_top,RTL of commit 9b0796d; bench with three fixed uneven streams,scripts/uneven_sample.py: 1003 streams (3 fixed and seeds 1 to 1000); lowest 0.93795 (seed 840); second fixed stream 0.939 (20 parked); median 0.982,,,,,,,,uneven_sample.rst
 slice-signoff-11,vtc_slice,slice-eco-10 with the bench of commit 77b9372 (three fixed uneven streams),full sign-off: SIGNOFF PASS (29 passed),,,,,,,,uneven_sample.rst
 top-route-7,vtc_top,top-grt-22 (commit 74bb88e flow; 12 threads; DETAILED_ROUTE_END_ITERATION 30),detailed route in 2 h 22 min: same iterations as top-route-6; 1 M2 short left (net30414 / net39251 at hold30415); marker stage moved hold30415 4.6 um and was routing its 3 nets at the end of the session,,,,,1 (router),,,top_route_new_rtl.rst
+top-markers-2,vtc_top,top-route-7 (commit 3be9fc9; 12 threads),marker stage: hold30415 moved 4.6 um and 3 nets freed; the incremental route visited every tile at 24 to 26 min an iteration with 698 and 688 markers against kept wires; DRT-1231 in iteration 2; stopped in round 2,,,,,688 (router; stopped),,,top_route_new_rtl.rst
+top-eco-2,vtc_top,top-route-7 (TOP_ECO_REPAIR 0; marker stage left out),ECO stage in report mode on its own extraction; database unchanged,-63.0 (358 endpoints; +117.4 at FF),-5999.6,-20.8 / -15.2 (1 and 181 endpoints),0,1 (router),,,top_route_new_rtl.rst
+top-final-3,vtc_top,top-eco-2,GDS in 15 min,,,,,,,,top_route_new_rtl.rst

@@ -71,33 +71,115 @@ stage moved the buffer four rows up and met DRT-1231 on a flop's scan-enable
 pin in its first round, as the ECO stage had (``slice-eco-6``). That trial was
 stopped in its second round to give its memory back to the top's route.
 
-Not done
---------
+Marker stage on the top
+-----------------------
 
 On the top, the marker stage moved ``hold30415`` 4.6 um west and one row up
 (531.684, 208.71 um), legalisation displacing nothing else, and three nets lost
-their wires. Its detailed route of them was still running, 45 minutes in, when
-this record was written, so it has no result here. The ECO stage, GDS, sign-off
-run, flat timing, idle power and the power sequence on the final netlist of
-the current top have not run. Two checks ran on
-earlier databases of the current RTL, as estimates:
+their wires. The router then visited every tile of the top again, although
+only three nets had no wires (``top-markers-2``, 12 threads)::
 
-==================================  ==========================================
-check                               result
-==================================  ==========================================
-power-sequence simulation           12 of 12 items, 10,791 top flops and
-(``top-grt-22``, ``slice-eco-10``)  latches known at every sample, 4,441
-                                    cycles, every quad matches the reference
-                                    model
-idle standard-cell power            slice 1.7%, top 2.939 of 20.078 mW = 14.6%
-(same netlists, no parasitics)      against 15%
-==================================  ==========================================
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 698.
+    Metal Spacing      248 (M1)   430 (M2)
+    [INFO DRT-0267] cpu time = 04:25:15, elapsed time = 00:24:13, memory = 28450.75 (MB)
+    [INFO DRT-0199]   Number of violations = 688.      (iteration 1, 25 min)
+    [ERROR DRT-1231] Pin u_crossbar.g_bank\[0\].u_arbiter.priority_mask\[2\]$_SDFFE_PN1P_/SI
+                     does not have access point      (iteration 2)
 
-The power-sequence check first failed on ``top-grt-22``: ``isolation signal
-clamp_open is not a net of vtc_top``. Since each slice has its own clamp
-register, ``clamp_open`` is a four-bit vector, and flat synthesis names the
-net of each bit after the clamp module's port
-(``g_boundary[0].u_clamp.open``). The UPF now has one strategy per slice,
-signalled at that port, and the check takes one strategy per slice instance
-(commit 975c8e3). Its two bad cases (a misnamed slice instance, a clamp
-left out in the RTL) still fail as they must.
+The markers are spacing against the kept wires next to cell pins, which the
+router can't move. With 12 iterations of 25 min a round and up to four rounds,
+the stage could not end within a session, so it was stopped in its second
+round. The ECO stage routes the same way when it keeps the unchanged wires,
+and its full route ran over 3 h 30 min before (``top-eco-1``). Neither route
+mode of the ECO can therefore finish on the top. The top's flow now leaves the
+marker stage out (``TOP_ROUTE_MARKERS`` = 0) and runs its ECO stage in report
+mode (``TOP_ECO_REPAIR`` = 0). Both stay in the flow for a level where they
+finish.
+
+Report-only ECO and GDS
+-----------------------
+
+The ECO stage read the routed top of ``top-route-7`` with its own extraction
+and left the database unchanged (``top-eco-2``). GDS followed in 15 minutes
+(``top-final-3``). The flow's reading, with the flow SDC::
+
+    slow: setup WNS -63.0 ps, TNS -5999.6 ps (358 endpoints), hold WNS -20.8 ps (1 endpoints)
+    fast: setup WNS 117.4 ps, TNS 0.0 ps (0 endpoints), hold WNS -15.2 ps (181 endpoints)
+
+Sign-off run
+------------
+
+``signoff run signoff/vtc_top.toml`` on ``top-final-3`` (``top-signoff-2``)
+gave these results against ``top-signoff-1`` on the older RTL and grid:
+
+=====================  =============================  ===============================
+check                  ``top-signoff-1``              ``top-signoff-2``
+=====================  =============================  ===============================
+setup at SS            -321.1 ps, 720 endpoints       -63.0 ps, 445 endpoints (TNS
+                                                      -7,279 ps), L2 port FIFO
+                                                      pointer to ``l2_req_data``
+hold at SS / FF        -29.4 / -89.9 ps               -6.9 / -14.6 ps (1 and 153
+                                                      endpoints), scan inputs
+slew at SS             999 pins, worst 1,007 ps       4 pins, worst 376.7 ps
+capacitance            308 pins                       none
+port skew at SS        117.5 ps                       89.9 ps (135 of 3,493 port
+                                                      registers) against 45.5 ps
+clock slew at TT       162.4 ps, 80 pins              104.3 ps, 99 of 10,675 pins
+IR drop                VDD 2.63%                      VDD 1.23%, VDD_TX 2.64%,
+                                                      VSS 2.45% against 2.1%
+grid, macros           VDD_TX and VSS in pieces       pass
+routing, LVS           (older route)                  one M2 short,
+                                                      ``net30414`` to ``net39251``
+=====================  =============================  ===============================
+
+The worst setup paths run from the L2 port's FIFO read pointers to the
+``l2_req_data`` registers, the worst hold paths end at the scan inputs of the
+result buffers and the crossbar. These are the violations that the ECO's
+repair would take up. The IR drop of ``VDD_TX`` and ``VSS`` peaks over
+``u_slice2`` and ``u_slice3``, where OpenROAD's analysis of the same grid at
+placement had estimated 1.77% and 1.79% (``top-grid-2``). Bench, coverage,
+equivalence, gate-level simulation, crossings, the RTL match, power, corners,
+SDC, constrained endpoints and exceptions pass.
+
+Mutants, DRC, levels and goals: the top's mutant score stays 25 of 30 against
+the bar of 26 with the same five survivors, DRC passes over its 242
+windows, the levels check finds the slice's passing run on the same GDS, and
+the goals pass. The run's verdict was FAIL, because the pending list then still
+held the grid, macro and levels rows, which now pass, and did not yet name the
+short. The record check failed on the figures of ``top-signoff-1`` in
+``runs/signoff.csv``. A second run on the same database
+(``top-record-s19``: size, design, exceptions, slack, power, grid, macros,
+levels, routing, LVS and record, with ``--record``) renewed them.
+
+Own checks on the final netlists
+--------------------------------
+
+=====================================  ==========================================
+check                                  result
+=====================================  ==========================================
+power-sequence simulation              12 of 12 items, 10,791 top flops and
+(``top-final-3``, ``slice-eco-10``)    latches known at all 3,131 samples, 4,441
+                                       cycles, every quad matches the reference
+                                       model
+scan shift                             52 of 52, all 40 chains from the top's
+                                       ports (41,055 flops)
+idle standard-cell power               slice 0.126 of 8.615 mW = 1.5%, top 3.522
+(typical SPEF of both runs)            of 29.549 mW = 11.9%
+SLVT share                             slice 11.0%, top 7.3%
+flat timing (``slice-signoff-11``,     setup -73.6 ps at SS (top only; top to
+``top-signoff-2``)                     slice -7.4 ps, slice to top -22.5 ps,
+                                       inside a slice +3.8 ps), hold -8.2 / -14.6
+                                       ps at SS / FF
+=====================================  ==========================================
+
+Not done
+--------
+
+The top was not repaired after routing, so its setup, hold, slew, port skew
+and clock slew misses are those of the routed database as built. A top whose
+ECO repairs and routes again needs a route that finishes on the top: either a
+full route capped like the detailed route stage, accepting its last markers,
+or a cell moved off the short before the detailed route starts. Neither was
+tried. The IR drop of the slice rails (2.64% and 2.45% against 2.1%) was not
+analysed further.
