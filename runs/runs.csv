@@ -163,3 +163,5 @@ top-route-7,vtc_top,top-grt-22 (commit 74bb88e flow; 12 threads; DETAILED_ROUTE_
 top-markers-2,vtc_top,top-route-7 (commit 3be9fc9; 12 threads),marker stage: hold30415 moved 4.6 um and 3 nets freed; the incremental route visited every tile at 24 to 26 min an iteration with 698 and 688 markers against kept wires; DRT-1231 in iteration 2; stopped in round 2,,,,,688 (router; stopped),,,top_route_new_rtl.rst
 top-eco-2,vtc_top,top-route-7 (TOP_ECO_REPAIR 0; marker stage left out),ECO stage in report mode on its own extraction; database unchanged,-63.0 (358 endpoints; +117.4 at FF),-5999.6,-20.8 / -15.2 (1 and 181 endpoints),0,1 (router),,,top_route_new_rtl.rst
 top-final-3,vtc_top,top-eco-2,GDS in 15 min,,,,,,,,top_route_new_rtl.rst
+top-signoff-2,vtc_top,top-final-3 GDS and database; slice of slice-eco-10 (slice-signoff-11),full sign-off run: FAIL on stale pending rows (grid; macros; levels now pass) and on the M2 short (routing; lvs); open: slack; clocks (port skew 89.9 ps; clock slew 104.3 ps); electrical (4 slew pins); IR (VDD_TX 2.64%; VSS 2.45%; VDD 1.23%); mutants 25 of 30; 19 passed,-63.0 (445 endpoints; scan_shift +150.3),-7279,-6.9 / -14.6 (1 and 153 endpoints),0,1 short (M2),9477 (cells),,top_route_new_rtl.rst
+top-record-s19,vtc_top,top-final-3 (pending list of commit 14c39c8),sign-off run of size; design; exceptions; slack; power; grid; macros; levels; routing; LVS and record with --record (placement; constrained and record in top-record-s19b): SIGNOFF PARTIAL; grid; macros and levels pass; routing; LVS and slack open on their pending rows; figures written to runs/signoff.csv,-63.0,,,,1 short (M2),,,top_route_new_rtl.rst

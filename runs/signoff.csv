@@ -35,16 +35,16 @@ vtc_top,bench_uneven_fixed_blocks_per_cycle,0.9941
 vtc_top,bench_uneven_lowest_blocks_per_cycle,0.938
 vtc_top,bench_uneven_parked_blocks_per_cycle,0.939
 vtc_top,bench_uneven_start_ns,1077.1
-vtc_top,cell_area_um2,7581.43
+vtc_top,cell_area_um2,9476.68
 vtc_top,core_area_um2,113812
 vtc_top,die_area_um2,117066
-vtc_top,excepted_endpoints,2166
-vtc_top,exceptions,10
-vtc_top,hold_slack_ns,-0.089854
+vtc_top,excepted_endpoints,2506
+vtc_top,exceptions,11
+vtc_top,hold_slack_ns,-0.01459
 vtc_top,max_delays_ns,1.409
 vtc_top,period_ns,0.909
-vtc_top,power_mw,162.311
-vtc_top,setup_slack_ns,-0.321089
-vtc_top,synth_cells,39730
-vtc_top,timed_endpoints,60125
-vtc_top,wire_length_um,892244
+vtc_top,power_mw,166.515
+vtc_top,setup_slack_ns,-0.063032
+vtc_top,synth_cells,42221
+vtc_top,timed_endpoints,67758
+vtc_top,wire_length_um,928168

@@ -150,7 +150,9 @@ held the grid, macro and levels rows, which now pass, and did not yet name the
 short. The record check failed on the figures of ``top-signoff-1`` in
 ``runs/signoff.csv``. A second run on the same database
 (``top-record-s19``: size, design, exceptions, slack, power, grid, macros,
-levels, routing, LVS and record, with ``--record``) renewed them.
+levels, routing, LVS and record, then ``top-record-s19b``: placement,
+constrained endpoints and record, both with ``--record``) renewed them. With the new pending list grid, macros and levels
+pass, and routing, LVS and slack are open on their rows.
 
 Own checks on the final netlists
 --------------------------------

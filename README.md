@@ -87,8 +87,7 @@ package) for the protocol models.
 ## Status
 
 Every miss and every check that has not run stands in `signoff/pending` with its figure.
-The state below is that of the commit that adds the record of `top-signoff-2` and the runs
-named in it.
+The state below is that of commit 14c39c8 and the runs named in it.
 
 Closed: the specification and review table, the protocol models, the RTL at full size, the
 testbench with its goals and coverage, constraints, UPF, and the project's own checks with
