@@ -34,14 +34,15 @@ ECO_REPAIR ?= 1
 # incremental rounds and a full route after them (slice-eco-6), while a full
 # route from the start ran clean (slice-eco-5).
 ECO_REROUTE_ALL ?= 1
-# The top's ECO reports its violations and keeps the routed database, because
-# neither route mode finishes on the top. Its full route ran for more than
-# 3 h 30 min without finishing (top-eco-1), where the first detailed route
-# took 2 h 30 min. An incremental route visits every tile of the top at
-# 24 min an iteration and held 698 markers against the kept wires through
-# two iterations (top-markers-2).
-TOP_ECO_REPAIR ?= 0
-TOP_ECO_REROUTE_ALL ?= 0
+# The top's ECO repairs on its own extraction and then routes every signal
+# wire again for at most 30 iterations, as its detailed route does. That route
+# ran clean in 1 h 38 min (top-eco-3). Keeping the unchanged wires does not
+# suit the top, because the incremental route visits every tile of the top at
+# about 25 min an iteration and held 688 markers against the kept wires
+# (top-markers-2).
+TOP_ECO_REPAIR ?= 1
+TOP_ECO_REROUTE_ALL ?= 1
+TOP_ECO_ROUTE_ITERATIONS ?= 30
 # The marker stage between the top's route and its ECO routes incrementally
 # too, so it is left out unless TOP_ROUTE_MARKERS=1.
 TOP_ROUTE_MARKERS ?= 0
@@ -370,7 +371,7 @@ TOP_ROUTE_STAMP = $(call stamp,$(TOP_WORK)/stamps/route,,\
   flow/scripts/stage_slack.tcl $(TOP_CONFIG):'$(ROUTE_SETTINGS)')
 TOP_DRT_STAMP = $(call stamp,$(TOP_WORK)/stamps/drt,,$(TOP_CONFIG):'DETAILED_ROUTE_.*')
 TOP_MARKERS_STAMP = $(call stamp,$(TOP_WORK)/stamps/markers,$(ECO_ROUTE_ITERATIONS),flow/scripts/route_markers.tcl)
-TOP_ECO_STAMP = $(call stamp,$(TOP_WORK)/stamps/eco,$(TOP_ECO_REPAIR) $(TOP_ECO_REROUTE_ALL) $(TOP_ROUTE_MARKERS) $(ECO_ROUTE_ITERATIONS),flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/stage_slack.tcl \
+TOP_ECO_STAMP = $(call stamp,$(TOP_WORK)/stamps/eco,$(TOP_ECO_REPAIR) $(TOP_ECO_REROUTE_ALL) $(TOP_ROUTE_MARKERS) $(TOP_ECO_ROUTE_ITERATIONS),flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/stage_slack.tcl \
   flow/scripts/rcx.tcl flow/scripts/clock_balance.tcl)
 TOP_FINAL_STAMP = $(call stamp,$(TOP_WORK)/stamps/final,,\
   flow/scripts/final_rc.tcl $(TOP_CONFIG):'$(FINAL_SETTINGS)')
@@ -411,7 +412,7 @@ $(TOP_WORK)/markers.done: $(TOP_WORK)/route.done $(TOP_MARKERS_STAMP)
 $(TOP_WORK)/eco.done: $(if $(filter 1,$(TOP_ROUTE_MARKERS)),$(TOP_WORK)/markers.done,$(TOP_WORK)/route.done) $(TOP_ECO_STAMP)
 	test -f $(TOP_RESULTS)/5_route_before_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_before_eco.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl > $(TOP_WORK)/eco_extract.log 2>&1
-	$(TOP_ORFS) ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl > $(TOP_WORK)/eco.log 2>&1
+	$(TOP_ORFS) ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl > $(TOP_WORK)/eco.log 2>&1
 	grep -h "^slow:\|^fast:\|^eco:" $(TOP_WORK)/eco.log
 	touch $@
 
