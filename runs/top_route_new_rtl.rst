@@ -175,13 +175,48 @@ flat timing (``slice-signoff-11``,     setup -73.6 ps at SS (top only; top to
                                        ps at SS / FF
 =====================================  ==========================================
 
+ECO with a full route
+---------------------
+
+After the sign-off run, the ECO stage ran with its repair on and a full route
+of every signal wire, capped at 30 iterations like the detailed route, in a
+build folder of its own (``top-eco-3``, 12 threads, started from the same
+``top-route-7`` database)::
+
+    make TOP_ECO_REPAIR=1 TOP_ECO_REROUTE_ALL=1 ECO_ROUTE_ITERATIONS=30 .../vtc_top/eco.done
+
+The repair on the ECO's extraction took 12 minutes. It resized 340 cells,
+added 4 buffers for slew and 291 hold buffers and changed 1,365 nets, and
+setup repair stopped at the L2 port's ``l2_req_data`` paths
+(RSZ-0062). The route then ran clean at its 17th iteration, 1 h 38 min in::
+
+    35579 5578 4186 643 255 187 159 157 ... 143 140 24 23 23 3 3 3 0
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: route round 1 clean
+
+==================  =========================  =========================
+flow SDC            ``top-eco-2`` (report)     ``top-eco-3`` (repair)
+==================  =========================  =========================
+setup at SS         -63.0 ps, 358 endpoints    -55.1 ps, 88 endpoints
+setup TNS at SS     -5,999.6 ps                -1,251.6 ps
+hold at SS / FF     -20.8 / -15.2 ps           +3.3 / -7.4 ps (31
+                                               endpoints at FF)
+slew, capacitance   6 pins over                none
+route markers       1 (short from the route)   0
+==================  =========================  =========================
+
+The full route took less than the 3 h 30 min of ``top-eco-1`` on older RTL,
+because it stops at 30 iterations and ended at its 17th. The ECO's repair and
+full route are now the top's default (``TOP_ECO_REPAIR`` = 1,
+``TOP_ECO_REROUTE_ALL`` = 1, ``TOP_ECO_ROUTE_ITERATIONS`` = 30, commit
+ffadfef). GDS of this database (``top-final-4``) was started in the same
+folder; neither it nor a sign-off run of it belongs to the figures above.
+
 Not done
 --------
 
-The top was not repaired after routing, so its setup, hold, slew, port skew
-and clock slew misses are those of the routed database as built. A top whose
-ECO repairs and routes again needs a route that finishes on the top: either a
-full route capped like the detailed route stage, accepting its last markers,
-or a cell moved off the short before the detailed route starts. Neither was
-tried. The IR drop of the slice rails (2.64% and 2.45% against 2.1%) was not
-analysed further.
+The signed-off figures above are those of the top without the ECO's repair
+(``top-final-3``). The repaired top of ``top-eco-3`` has not been through GDS
+checks or sign-off, so its port skew, clock slew, IR drop and the remaining
+-55.1 ps at SS are not judged yet. The IR drop of the slice rails (2.64% and
+2.45% against 2.1%) was not analysed further.

@@ -21,10 +21,12 @@ Not signed off as a whole. The slice is signed off: `signoff run signoff/vtc_sli
 gives SIGNOFF PASS on the database of `slice-eco-10`, rebuilt from committed files on the
 current RTL (run `slice-signoff-11`, commit 77b9372, with the bench's three fixed uneven
 streams). The top of the current RTL (commit 9b0796d) has been routed, written to GDS and
-run through sign-off (`top-signoff-2` on `top-final-3`), which leaves it open. Its detailed
-route ends with one M2 short, and its ECO stage reports without repairing, because neither
-of its route modes finishes on the top (record `runs/top_route_new_rtl.rst`). The figures
-name the run that gave them (records in `runs/`).
+run through sign-off (`top-signoff-2` on `top-final-3`), which leaves it open. That top was
+built with its ECO stage in report mode, so it keeps the detailed route's one M2 short and
+its timing as routed. Since then the ECO with repair and a full route, now the top's default,
+ran clean (`top-eco-3`: -55.1 ps setup at SS, hold +3.3 / -7.4 ps at SS / FF, flow SDC) and
+has not been through sign-off (record `runs/top_route_new_rtl.rst`). The figures name the
+run that gave them (records in `runs/`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -61,7 +63,7 @@ package) for the protocol models.
 | `make test` | the CI checks: lock, testbench, coverage and mutants at both levels, the slice flow through global placement with its checks and early sign-off, the top's synthesis on views of that slice with its early sign-off, the floorplan rules, the four-state reset simulation, the short bad cases of the own checks |
 | `make model` | the two Murphi protocol models (outside CI, about five minutes) |
 | `make slice-place`, `make top-place` | the flow through placement; each stage redoes when the content of its inputs changes |
-| `make slice-final`, `make top-final` | clock tree, global and detailed route, the ECO stage and GDS (`ECO_REPAIR=0` reports the violations left after routing without repairing them). The slice's ECO repairs and routes every signal wire again. The top's detailed route stops at iteration 30 and its ECO reports only (`TOP_ECO_REPAIR=0`); `TOP_ECO_REPAIR=1` and the marker stage (`TOP_ROUTE_MARKERS=1`) stay in the flow but do not finish on the top |
+| `make slice-final`, `make top-final` | clock tree, global and detailed route, the ECO stage and GDS (`ECO_REPAIR=0`, or `TOP_ECO_REPAIR=0` at the top, reports the violations left after routing without repairing them). Each level's ECO repairs and routes every signal wire again, the top's for at most 30 iterations like its detailed route. The marker stage (`TOP_ROUTE_MARKERS=1`) stays in the flow but does not finish on the top |
 | `make unit-counts` | both levels synthesized again with every module kept, and the specification's table of flops and cells per unit (`doc/unit_counts.inc`) |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC and UPF of both levels in `build/handoff/` |
 | `make signoff` | every level from a clean checkout to GDS, then the full `signoff run` of the slice and the top and every own check with its bad cases |
@@ -87,7 +89,8 @@ package) for the protocol models.
 ## Status
 
 Every miss and every check that has not run stands in `signoff/pending` with its figure.
-The state below is that of commit 14c39c8 and the runs named in it.
+The state below is that of commit 14c39c8 and the runs named in it, and commit ffadfef
+made the ECO's repair and full route the top's default after run `top-eco-3`.
 
 Closed: the specification and review table, the protocol models, the RTL at full size, the
 testbench with its goals and coverage, constraints, UPF, and the project's own checks with
@@ -116,8 +119,9 @@ and gate-level simulation, and its own checks pass on the final netlists: power 
   again visits every tile of the top at 25 min an iteration and did not finish
   (`top-markers-2`);
 - setup -63.0 ps and hold -6.9 / -14.6 ps at SS / FF, 4 slew violations, port skew 89.9 ps
-  and clock slew 104.3 ps, because the top's ECO stage reports without repairing: both of its
-  route modes run past a session on the top;
+  and clock slew 104.3 ps, on a top built without the ECO's repair; the repaired and routed
+  top of `top-eco-3` (commit ffadfef flow) reads -55.1 ps setup at SS and -7.4 ps hold at FF
+  with the flow SDC and waits for its GDS and sign-off;
 - IR drop on `VDD_TX` (2.64%) and `VSS` (2.45%) against 2.1%;
 - flat timing (-73.6 ps setup, -14.6 ps hold at FF), the top's mutant score of 25 of 30
   against 26 (`top-signoff-2`; none of the five survivors shows at the ports, verification
@@ -125,10 +129,9 @@ and gate-level simulation, and its own checks pass on the final netlists: power 
   streams, `runs/uneven_sample.rst`). Hold repair after the top's tree stopped at the
   resizer's buffer limit (RSZ-0060) in `top-cts-16`.
 
-Two stages that the current top does not use stay in the flow, outside CI: the top's
-ECO repair (`TOP_ECO_REPAIR=1`, last run at commit f2f1863 as `top-eco-1`) and the marker
-stage (`TOP_ROUTE_MARKERS=1`, `flow/scripts/route_markers.tcl`, last run at commit 3be9fc9
-as `top-markers-2`).
+The marker stage, which the current top does not use, stays in the flow outside CI
+(`TOP_ROUTE_MARKERS=1`, `flow/scripts/route_markers.tcl`, last run at commit 3be9fc9 as
+`top-markers-2`).
 
 The clock tree, grid and global route of the top are described in
 `runs/top_clock_trunks.rst`, `runs/top_branch_registers.rst`, `runs/top_l2_return.rst`,
