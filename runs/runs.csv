@@ -166,3 +166,5 @@ top-final-3,vtc_top,top-eco-2,GDS in 15 min,,,,,,,,top_route_new_rtl.rst
 top-signoff-2,vtc_top,top-final-3 GDS and database; slice of slice-eco-10 (slice-signoff-11),full sign-off run: FAIL on stale pending rows (grid; macros; levels now pass) and on the M2 short (routing; lvs); open: slack; clocks (port skew 89.9 ps; clock slew 104.3 ps); electrical (4 slew pins); IR (VDD_TX 2.64%; VSS 2.45%; VDD 1.23%); mutants 25 of 30; 19 passed,-63.0 (445 endpoints; scan_shift +150.3),-7279,-6.9 / -14.6 (1 and 153 endpoints),0,1 short (M2),9477 (cells),,top_route_new_rtl.rst
 top-record-s19,vtc_top,top-final-3 (pending list of commit 14c39c8),sign-off run of size; design; exceptions; slack; power; grid; macros; levels; routing; LVS and record with --record (placement; constrained and record in top-record-s19b): SIGNOFF PARTIAL; grid; macros and levels pass; routing; LVS and slack open on their pending rows; figures written to runs/signoff.csv,-63.0,,,,1 short (M2),,,top_route_new_rtl.rst
 top-eco-3,vtc_top,top-route-7 (TOP_ECO_REPAIR 1; TOP_ECO_REROUTE_ALL 1; ECO_ROUTE_ITERATIONS 30; 12 threads; own build folder),ECO repair on its own extraction (340 resized; 4 slew buffers; 291 hold buffers; 1365 nets changed) and a full route of every signal wire: clean at iteration 16 after 1 h 38 min,-55.1 (88 endpoints; +114.4 at FF),-1251.6,+3.3 / -7.4 (0 and 31 endpoints),0,0 (router),,,top_route_new_rtl.rst
+top-final-4,vtc_top,top-eco-3 (own build folder),GDS,,,,,,,,top_route_new_rtl.rst
+top-eco3-check,vtc_top,top-final-4 (clone of commit ffadfef),sign-off run of routing; LVS; slack; electrical and clocks: routing; LVS and electrical pass (their pending rows fail as empty); slack and clocks open (port skew 89.2 ps; clock slew 107.0 ps),-55.1 (162 endpoints; slices_off -36.0),-1680,pass / -8.8 (32 endpoints),0,0,,,top_route_new_rtl.rst

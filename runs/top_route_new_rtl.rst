@@ -209,14 +209,38 @@ The full route took less than the 3 h 30 min of ``top-eco-1`` on older RTL,
 because it stops at 30 iterations and ended at its 17th. The ECO's repair and
 full route are now the top's default (``TOP_ECO_REPAIR`` = 1,
 ``TOP_ECO_REROUTE_ALL`` = 1, ``TOP_ECO_ROUTE_ITERATIONS`` = 30, commit
-ffadfef). GDS of this database (``top-final-4``) was started in the same
-folder; neither it nor a sign-off run of it belongs to the figures above.
+ffadfef). Its GDS (``top-final-4``) then went through part of sign-off from
+a clone of that commit (``top-eco3-check``: routing, LVS, slack, electrical
+and clocks). Routing, LVS and the electrical check pass, and only the pending
+rows that named the short and the slew pins failed, because nothing fails
+under them there. Slack:
+
+=====================  ===============================  ===============================
+sign-off               ``top-signoff-2``                ``top-eco3-check``
+                       (``top-final-3``)                (``top-final-4``)
+=====================  ===============================  ===============================
+setup func at SS       -63.0 ps, 445 endpoints          -55.1 ps, 162 endpoints (TNS
+                                                        -1,680 ps), crossbar FIFO to
+                                                        the request clock gate enable
+setup slices_off SS    -63.0 ps, 411 endpoints          -36.0 ps, 82 endpoints
+                                                        (``l2_req_credit`` input)
+hold at SS             -6.9 ps, 1 endpoint              pass
+hold at FF             -14.6 ps, 153 endpoints          -8.8 ps, 32 endpoints
+                                                        (``pick_block`` to decoder
+                                                        scan inputs)
+slew, capacitance      4 slew pins                      pass
+routing, LVS           one M2 short                     pass
+=====================  ===============================  ===============================
+
+The clocks check reads as before the repair: port skew 89.2 ps at SS against
+45.5 ps (134 of 3,493 port registers) and clock slew 107.0 ps at TT against
+60 ps (100 of 10,675 clock pins), since the ECO does not touch the tree.
 
 Not done
 --------
 
-The signed-off figures above are those of the top without the ECO's repair
-(``top-final-3``). The repaired top of ``top-eco-3`` has not been through GDS
-checks or sign-off, so its port skew, clock slew, IR drop and the remaining
--55.1 ps at SS are not judged yet. The IR drop of the slice rails (2.64% and
+The full sign-off run and the own checks have not run on ``top-final-4``, so
+the README's top figures stay those of ``top-final-3`` apart from the partial
+run above. IR, DRC, mutants and the other checks of the repaired top are not
+judged yet. The IR drop of the slice rails (2.64% and
 2.45% against 2.1%) was not analysed further.

@@ -24,8 +24,9 @@ streams). The top of the current RTL (commit 9b0796d) has been routed, written t
 run through sign-off (`top-signoff-2` on `top-final-3`), which leaves it open. That top was
 built with its ECO stage in report mode, so it keeps the detailed route's one M2 short and
 its timing as routed. Since then the ECO with repair and a full route, now the top's default,
-ran clean (`top-eco-3`: -55.1 ps setup at SS, hold +3.3 / -7.4 ps at SS / FF, flow SDC) and
-has not been through sign-off (record `runs/top_route_new_rtl.rst`). The figures name the
+ran clean (`top-eco-3`). Part of sign-off on its GDS (`top-eco3-check` on `top-final-4`)
+passes routing, LVS and the electrical check and reads -55.1 ps setup at SS and -8.8 ps hold
+at FF; the full run has not been made (record `runs/top_route_new_rtl.rst`). The figures name the
 run that gave them (records in `runs/`).
 
 | target | limit | measured | source |
@@ -111,17 +112,18 @@ slice an isolation strategy of its own, signalled at its clamp module's enable.
 
 The top on that RTL (`top-signoff-2` on `top-final-3`, record `runs/top_route_new_rtl.rst`)
 passes size, placement, structure, grid, design, equivalence, crossings, bench, macros,
-parasitics, corners, the RTL match, power, coverage, exceptions, constrained endpoints, SDC
-and gate-level simulation, and its own checks pass on the final netlists: power sequence
+parasitics, corners, the RTL match, power, coverage, exceptions, constrained endpoints, SDC,
+gate-level simulation, DRC, levels and goals, and its own checks pass on the final netlists: power sequence
 12 of 12, scan 52 of 52, idle power 11.9%, SLVT 7.3%. Open at the top:
 - one M2 short between `net30414` and `net39251` (routing, LVS), left by the detailed route
   from its 22nd iteration; the stage that moves the cell under a marker and routes its nets
   again visits every tile of the top at 25 min an iteration and did not finish
-  (`top-markers-2`);
+  (`top-markers-2`), while the ECO's full route of `top-eco-3` leaves no marker;
 - setup -63.0 ps and hold -6.9 / -14.6 ps at SS / FF, 4 slew violations, port skew 89.9 ps
   and clock slew 104.3 ps, on a top built without the ECO's repair; the repaired and routed
-  top of `top-eco-3` (commit ffadfef flow) reads -55.1 ps setup at SS and -7.4 ps hold at FF
-  with the flow SDC and waits for its GDS and sign-off;
+  top of `top-final-4` (commit ffadfef flow) passes routing, LVS and the electrical check and
+  reads -55.1 ps setup at SS and -8.8 ps hold at FF in a partial sign-off run
+  (`top-eco3-check`) and waits for its full run;
 - IR drop on `VDD_TX` (2.64%) and `VSS` (2.45%) against 2.1%;
 - flat timing (-73.6 ps setup, -14.6 ps hold at FF), the top's mutant score of 25 of 30
   against 26 (`top-signoff-2`; none of the five survivors shows at the ports, verification
